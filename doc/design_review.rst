@@ -1,0 +1,147 @@
+===============================
+Chachalaca-HGE design review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through it,
+in ordinary operation, in limits, errors and mode changes, and against its
+budgets. Each fault that could be shown with a failing case was fixed in the
+plan, or kept with a written reason. Cases R1 to R14 come from that review.
+Cases L1 to L4 were found after it and are treated the same way. The last
+column names the testbench test (in ``tb_part`` or ``tb_top``) or the run that
+covers each case. These tests and runs are planned. Where one has not yet run
+it has no result, and results are recorded in runs/ as they come.
+
+The findings and their fixes are given in the following table.
+
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| Case | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
++======+======================================+==========+======================================+============================+
+| R1   | The final pass was not written back  | High     | The final pass writes zero behind    | tb_part ``back_to_back``,  |
+|      | and ``rst_n`` keeps memory contents, |          | each read and clears rows 0 to 7 and | ``reset_mid_splat``        |
+|      | so tile 4 of ``u_part0`` was         |          | 56 to 63 with idle write ports.      |                            |
+|      | splatted onto the inverse column     |          | After ``rst_n`` a partition clears   |                            |
+|      | result of tile 0, and the first tile |          | its 16 x 128 words before its first  |                            |
+|      | after a reset onto whatever the      |          | record request.                      |                            |
+|      | banks held.                          |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R2   | With mirrors at -dx and -dy, tap dx  | High     | Mirrored taps land at x - 1 - dx and | tb_part ``splat_single``,  |
+|      | = 0 landed on column x twice, so a   |          | y - 1 - dy, so the kernel covers x - | ``splat_corners``          |
+|      | point at (32, 32) got tap (0, 0)     |          | 16 to x + 15 and every tap lands     |                            |
+|      | four times, doubled centre lines and |          | once.                                |                            |
+|      | no tap at x - 16.                    |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R3   | Tiles step by 48 and the crop keeps  | High     | Positions are 7-bit fields offset by | tb_part                    |
+|      | columns 8 to 55, so a point at tile  |          | 16 (tile coordinates -16 to 111),    | ``splat_window_edges``     |
+|      | coordinate -1 reaches crop columns 8 |          | and the front end sends a point to   |                            |
+|      | to 14 but had no code in a 6-bit     |          | every tile whose central region its  |                            |
+|      | field, leaving seams at every tile   |          | kernel reaches.                      |                            |
+|      | edge.                                |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R4   | The column pass started when the     | High     | A transposing pass starts when the   | tb_part ``workload``,      |
+|      | first sample it reads was written,   |          | last sample of its first line has    | tb_top ``workload``        |
+|      | but it read (0, 63) at cycle 4,159   |          | been written, (0, 63) before the     | (``tile_interval_cycles``  |
+|      | while that sample was written at     |          | column pass and (63, 8) before the   | at most 8,454 at 270       |
+|      | 4,172. The gaps and drain also cost  |          | final pass. The column passes run    | points)                    |
+|      | about 371 cycles, an engine interval |          | back to back, the final pass         |                            |
+|      | of 8,509 against 8,454.              |          | transforms rows 8 to 55 only, and    |                            |
+|      |                                      |          | the next splat starts after the      |                            |
+|      |                                      |          | final pass's last read.              |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R5   | Each axis has 33 frequency           | Medium   | Bins with kx = 32 or ky = 32 are     | tb_part ``nyquist``        |
+|      | magnitudes but the table holds 32,   |          | multiplied by zero, and the others   |                            |
+|      | so bin (32, 5) took the factor of    |          | are indexed by min(k, 64 - k).       |                            |
+|      | (0, 5).                              |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R6   | A write to 0xF000 caught by          | High     | The ``clk`` side's reset state is    | tb_top ``apb_reset_sweep`` |
+|      | ``rst_n`` held ``pready`` low for    |          | synchronized into ``pclk``, an       |                            |
+|      | the whole reset and then completed   |          | access during or caught by it        |                            |
+|      | OKAY and took effect after it. A     |          | completes with ``pslverr``, the      |                            |
+|      | short ``rst_n`` could fall between   |          | ``clk`` side acts only on a request  |                            |
+|      | two ``pclk`` edges and never be      |          | seen after its reset, and ``rst_n``  |                            |
+|      | seen.                                |          | lasts at least 4 ``pclk`` periods.   |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R7   | Once a request had crossed into      | Medium   | A request already raised completes   | tb_top ``presetn_sweep``   |
+|      | ``clk`` (about 2.9 ns), the write    |          | on the ``clk`` side, and after       |                            |
+|      | ran there even when ``presetn`` came |          | ``presetn`` the APB side raises no   |                            |
+|      | before the acknowledge, so           |          | new request until the synchronized   |                            |
+|      | ``presetn`` could not abandon a      |          | acknowledge is low. The outcome for  |                            |
+|      | transfer without effect.             |          | each cycle is specified.             |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R8   | A broadcast transfer-table write     | Medium   | Transfer-table writes, like kernel   | tb_top                     |
+|      | during a forward column pass         |          | writes, are taken only while the     | ``table_write_running``    |
+|      | displaced a multiplier read or was   |          | engine is stopped and idle, and      |                            |
+|      | lost while APB returned OKAY.        |          | otherwise complete with ``pslverr``  |                            |
+|      |                                      |          | and no effect.                       |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R9   | A clock gate closed during reset     | Medium   | The enable of every clock gate is    | tb_part                    |
+|      | (the FFT during a splat) kept its    |          | forced on while its domain's reset   | ``reset_mid_splat``        |
+|      | flops' old state, unknown at         |          | is asserted.                         |                            |
+|      | power-up, because every flop resets  |          |                                      |                            |
+|      | synchronously.                       |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R10  | ``s_axis_tready`` and                | Medium   | Both ports are registers that drop   | tb_top ``reset_streams``   |
+|      | ``m_axis_tvalid`` stayed high for    |          | in the first cycle in which the top  |                            |
+|      | the depth of the reset pipeline      |          | sees its reset, and the top drives   |                            |
+|      | after ``rst_n`` fell, and the        |          | nothing into a partition until it    |                            |
+|      | partitions leave reset two edges     |          | shows ``st_ready``.                  |                            |
+|      | after the top.                       |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R11  | Every SRAM input needs 50 ps of hold | High     | Each SRAM clock pin comes from the   | clock tree hold-buffer     |
+|      | and a partition has about 2,470. A   |          | branch of its driving registers and  | area (runs/), under 7%     |
+|      | flop at FF gives about 37 ps, so     |          | arrives about 40 ps before them. The |                            |
+|      | each input needed about two buffers, |          | hold buffer area of each level is    |                            |
+|      | and 8 to 10% of cell area with the   |          | measured after the first clock tree. |                            |
+|      | SRAM clock 30 ps late.               |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R12  | Sign-off allows 1.5 times the locked | Medium   | Not changed. The figure stays a      | first synthesis cell count |
+|      | ``cells`` figure, so 210,000         |          | ceiling at twice the estimate,       | (runs/)                    |
+|      | synthesized cells would pass for     |          | because synthesis settings alone     |                            |
+|      | ``hge_part``, beyond the 110,000     |          | move the count by half. ``LANES`` is |                            |
+|      | that sign-off can run on the         |          | chosen so that no level exceeds      |                            |
+|      | machine.                             |          | about 110,000 synthesized cells.     |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R13  | At 8 lanes a point costs 128 cycles  | Medium   | The throughput figures hold for 16   | first synthesis cell count |
+|      | and a tile holds at most about 135   |          | lanes and are derived again if       | (runs/)                    |
+|      | points, so 270 points and 8,454      |          | ``LANES`` changes.                   |                            |
+|      | cycles could never be met below 16   |          |                                      |                            |
+|      | lanes.                               |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| R14  | Testing the partition in place puts  | Medium   | ``hge_part`` has its own testbench   | signoff bench at both      |
+|      | four copies of its netlist (about    |          | at its ports with models of the      | levels                     |
+|      | 280,000 cells) into every gate-level |          | kernel server and the output         |                            |
+|      | run, and loading 8,192 kernel words  |          | credits, and the top testbench runs  |                            |
+|      | over APB costs hundreds of thousands |          | the partitions as RTL.               |                            |
+|      | of cycles.                           |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| L1   | The top-level IR analysis had no     | High     | Each partition's full power from its | top-level sign-off IR drop |
+|      | load for the partitions, so it       |          | own sign-off loads its power pins in | (runs/)                    |
+|      | measured the top's own cells and     |          | the top-level analysis.              |                            |
+|      | SRAMs only and could pass with the   |          |                                      |                            |
+|      | partitions' current missing.         |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| L2   | A display sink at the modulator's    | High     | Interface rule that the sink accepts | tb_top ``workload``,       |
+|      | pace (one beat in 14 cycles)         |          | a tile's beats at an average of at   | ``slow_sink``              |
+|      | throttles every final pass to 8,064  |          | least one beat in 5 cycles. The      |                            |
+|      | cycles, so a partition needs at      |          | sustained workload runs at that      |                            |
+|      | least 37,632 cycles a tile and the   |          | rate.                                |                            |
+|      | engine gives at most about 162       |          |                                      |                            |
+|      | fields a second.                     |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| L3   | With asynchronous reset assertion,   | Medium   | Reset assertion is synchronized as   | tb_top ``reset_streams``   |
+|      | ``s_axis_tready`` and                |          | well as release, and both ports are  |                            |
+|      | ``m_axis_tvalid`` changed between    |          | driven from registers.               |                            |
+|      | clock edges, so a live handshake     |          |                                      |                            |
+|      | could be seen differently by the     |          |                                      |                            |
+|      | engine and its neighbour at the      |          |                                      |                            |
+|      | neighbour's clock edge.              |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| L4   | Writing one 32-bit word into a       | High     | The ``clk`` side reads the row,      | tb_top ``kernel_word_rmw`` |
+|      | 256-bit row without reading the row  |          | replaces the word and writes the row |                            |
+|      | first corrupted the other seven      |          | back before ``pready``.              |                            |
+|      | words, and a write acknowledged      |          |                                      |                            |
+|      | before the row was stored could be   |          |                                      |                            |
+|      | lost.                                |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
