@@ -282,10 +282,11 @@ and its zero write, and the FFT drains the final rows while the splat runs.
 
 The final pass sends each sample of columns 8 to 55 to the top on ``smp_data``
 in raster order. ``u_out`` passes the samples through the CORDIC
-(``hge_cordic``, section 4.5), which is never stalled, into an output buffer of
-192 phases, packs four phases a beat and drives ``m_axis``. The top gives a
-credit on ``smp_credit`` for each buffer slot that is neither filled nor
-promised, and only to the partition whose tile is next in output order. A
+(``hge_cordic``, section 4.5), which is never stalled, packs four phases a beat
+into an output buffer of 64 beats (256 phases) and drives ``m_axis``. The top
+gives a credit on ``smp_credit`` for each phase slot that is neither filled nor
+promised, with at most 192 credits outstanding, and only to the partition whose
+tile is next in output order. A
 partition that finishes its inverse column pass early waits there for its
 turn.
 
