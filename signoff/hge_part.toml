@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# hge_part.toml: sign-off configuration of the partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/hge_part.limits.toml"
+design  = "designs/hge_part.json"
+patience = 3
+
+[files]
+synth = "build/hge_part/synth/hge_part.v"
+def   = "build/hge_part/final/hge_part.def"
+gds   = "build/hge_part/final/hge_part.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hge_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hge_part_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The partition constraints give every port 35% of the period outside and the
+# inputs an early budget of -30 ps.
+[[timing.port]]
+name      = "*"
+input_ns  = [-0.03, 0.25]
+output_ns = [0.0, 0.25]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
