@@ -1,0 +1,1179 @@
+// ----------------------------------------------------------------------------
+// tb_top.sv: top-level testbench with APB, stream and reset models
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_top;
+
+  import hge_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks and run options
+  // ==========================================================================
+
+  localparam real PCLK_NS     = 10.0;
+  localparam real RESET_NS    = 40.0;
+  localparam int  APB_LIMIT   = 32;
+  localparam int  TILE_BUDGET = 8454;
+  localparam real DRIVE_NS    = 1.0;
+
+  localparam logic [15:0] CTRL        = 16'hF000;
+  localparam logic [15:0] STATUS      = 16'hF004;
+  localparam logic [15:0] TILES_IN    = 16'hF008;
+  localparam logic [15:0] TILES_OUT   = 16'hF00C;
+  localparam logic [15:0] ERROR_CLEAR = 16'hF010;
+  localparam logic [15:0] TABLE_BASE  = 16'h8000;
+
+  real    period_ns;
+  string  test_name;
+  int     seed;
+
+  logic   clk;
+  logic   pclk;
+  logic   rst_n;
+  logic   presetn;
+
+  initial begin
+    period_ns = 0.714;
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #3.1;
+    forever begin
+      #(PCLK_NS / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready;
+  logic [15:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [35:0] scan_out;
+
+  hge_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (36'h0),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Shared state
+  // ==========================================================================
+
+  kernel_t      kernel_rows;
+  table_t       tf_table;
+  tile_t        model_tile;
+  crop_t        model_crop;
+
+  int unsigned  cycle;
+  int unsigned  pcycle;
+  logic [31:0]  random_state;
+  int           errors;
+  int           watchdog_cycles;
+
+  logic [63:0]  source_queue [$];
+  bit           source_enable;
+  int           source_gap;
+  int           records_accepted;
+
+  logic [31:0]  expected_beats [$];
+  int           sink_period;
+  int           sink_burst;
+  int           beats_received;
+  int           beat_index;
+  int           tiles_received;
+  int           tlast_cycles [$];
+  bit           offered_last;
+  logic [32:0]  offered_beat;
+
+  int           reset_edges;
+  bit           run_low;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR %0t clk %0d pclk %0d: %s", $time, cycle, pcycle, text);
+    end
+  endfunction
+
+  initial begin
+    cycle            = 0;
+    pcycle           = 0;
+    errors           = 0;
+    watchdog_cycles  = 100000;
+    random_state     = 32'h2545f491;
+    rst_n            = 1'b0;
+    presetn          = 1'b0;
+    s_axis_tdata     = '0;
+    s_axis_tvalid    = 1'b0;
+    m_axis_tready    = 1'b0;
+    apb_paddr        = '0;
+    apb_psel         = 1'b0;
+    apb_penable      = 1'b0;
+    apb_pwrite       = 1'b0;
+    apb_pwdata       = '0;
+    source_enable    = 1'b0;
+    source_gap       = 0;
+    records_accepted = 0;
+    sink_period      = 5;
+    sink_burst       = 0;
+    beats_received   = 0;
+    beat_index       = 0;
+    tiles_received   = 0;
+    offered_last     = 1'b0;
+    offered_beat     = '0;
+    reset_edges      = 0;
+    run_low          = 1'b1;
+    quiet_cycles     = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (int'(cycle) >= watchdog_cycles + 160000) begin
+      $display("ERROR: watchdog at clk %0d, %0d beats received, %0d expected left, %0d records queued",
+               cycle, beats_received, expected_beats.size(), source_queue.size());
+      $display("BENCH FAIL");
+      $fatal(1, "watchdog");
+    end
+  end
+
+  always @(posedge pclk) begin
+    pcycle <= pcycle + 1;
+  end
+
+  // ==========================================================================
+  // Reset window on the streams
+  // ==========================================================================
+
+  // From the fourth clk edge after rst_n falls neither stream may move a
+  // beat, and the ports stay closed until the design has restarted.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      run_low     = 1'b1;
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 4) begin
+        if (s_axis_tready !== 1'b0) begin
+          fail($sformatf("s_axis_tready %b at clk edge %0d of the reset", s_axis_tready, reset_edges + 1));
+        end
+        if (m_axis_tvalid !== 1'b0) begin
+          fail($sformatf("m_axis_tvalid %b at clk edge %0d of the reset", m_axis_tvalid, reset_edges + 1));
+        end
+      end
+    end else begin
+      reset_edges <= 0;
+      if (presetn === 1'b1 && $isunknown({apb_pready, apb_pslverr})) begin
+        fail("unknown APB response after reset");
+      end
+      if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
+        fail("unknown stream handshake after reset");
+      end
+      if (scan_out !== 36'h0) begin
+        fail($sformatf("scan_out %h, tied low before stitching", scan_out));
+      end
+      if (run_low && s_axis_tready === 1'b1) begin
+        fail("s_axis_tready high while CTRL.RUN is 0");
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Point source
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1);
+    if (taken) begin
+      void'(source_queue.pop_front());
+      records_accepted++;
+    end
+
+    // a record once offered stays until it is taken, unless the source is
+    // withdrawn with the design's reset
+    if (!source_enable) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (s_axis_tvalid !== 1'b1 || taken) begin
+      if (source_queue.size() > 0 && (source_gap == 0 || random_range(0, 99) >= source_gap)) begin
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata  <= source_queue[0];
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Phase sink
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    bit ready;
+
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      check_beat();
+    end
+
+    // an offered beat stays unchanged until it is taken
+    if (rst_n === 1'b1 && reset_edges == 0) begin
+      if (offered_last && m_axis_tvalid !== 1'b1) begin
+        fail("m_axis_tvalid dropped before the beat was taken");
+      end
+      if (offered_last && m_axis_tvalid === 1'b1 && {m_axis_tlast, m_axis_tdata} !== offered_beat) begin
+        fail("m_axis beat changed while it waited");
+      end
+    end
+    offered_last <= (m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1 && rst_n === 1'b1);
+    offered_beat <= {m_axis_tlast, m_axis_tdata};
+
+    if (sink_burst > 0) begin
+      ready = (cycle % (5 * sink_burst)) < sink_burst;
+    end else begin
+      ready = (cycle % sink_period) == 0;
+    end
+    m_axis_tready <= ready;
+  end
+
+  // a tile that has begun to leave must not stall
+  int quiet_cycles;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || beat_index % TILE_BEATS == 0 || (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)) begin
+      quiet_cycles <= 0;
+    end else begin
+      quiet_cycles <= quiet_cycles + 1;
+      if (quiet_cycles == 3000) begin
+        fail($sformatf("tile %0d stalled after beat %0d", beat_index / TILE_BEATS, beat_index % TILE_BEATS));
+        $display("BENCH FAIL");
+        $fatal(1, "stalled");
+      end
+    end
+  end
+
+  task automatic check_beat();
+    int position;
+    position = beat_index % TILE_BEATS;
+    if (expected_beats.size() == 0) begin
+      fail($sformatf("unexpected beat %h", m_axis_tdata));
+    end else begin
+      logic [31:0] want;
+      want = expected_beats.pop_front();
+      if (m_axis_tdata !== want) begin
+        fail($sformatf("tile %0d row %0d beat %0d: got %h, model %h", beat_index / TILE_BEATS,
+                       CROP_FIRST + position / 12, position % 12, m_axis_tdata, want));
+      end
+    end
+    if (m_axis_tlast !== (position == TILE_BEATS - 1)) begin
+      fail($sformatf("m_axis_tlast %b on beat %0d of a tile", m_axis_tlast, position));
+    end
+    if (position == TILE_BEATS - 1) begin
+      tiles_received++;
+      tlast_cycles.push_back(int'(cycle));
+    end
+    beat_index++;
+    beats_received++;
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  typedef struct {
+    bit          done;
+    bit          postponed;
+    bit          slverr;
+    logic [31:0] rdata;
+    int          setup_edge;
+    int          ready_edge;
+  } apb_result_t;
+
+  // Inputs change 1 ns after the pclk edge, as from a register, so that no
+  // simulator lets the design see them at the edge that launched them.
+  //
+  // The master is reset by presetn like the rest of the APB bus. It starts
+  // no transfer at an edge at which it sees presetn low, and it drops the
+  // transfer at the first edge at which it does.
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            input int limit, output apb_result_t result);
+    int access_cycles;
+    result.done       = 1'b0;
+    result.slverr     = 1'b0;
+    result.rdata      = '0;
+    result.ready_edge = -1;
+    result.postponed  = 1'b0;
+
+    @(posedge pclk);
+    while (presetn !== 1'b1) begin
+      result.postponed = 1'b1;
+      @(posedge pclk);
+    end
+    result.setup_edge = int'(pcycle);
+    if (write && address == CTRL && data[0] == 1'b1) begin
+      run_low = 1'b0;
+    end
+    #(DRIVE_NS);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_paddr   <= address;
+    apb_pwrite  <= write;
+    apb_pwdata  <= data;
+
+    @(posedge pclk);
+    if (presetn !== 1'b1) begin
+      #(DRIVE_NS);
+      apb_psel <= 1'b0;
+      return;
+    end
+    #(DRIVE_NS);
+    apb_penable <= 1'b1;
+    access_cycles = 0;
+    forever begin
+      @(posedge pclk);
+      access_cycles++;
+      if (presetn !== 1'b1) begin
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        result.done       = 1'b1;
+        result.slverr     = apb_pslverr;
+        result.rdata      = apb_prdata;
+        result.ready_edge = int'(pcycle);
+        if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata))) begin
+          fail($sformatf("unknown APB response at %h", address));
+        end
+        if ((write || apb_pslverr) && apb_prdata !== 32'h0) begin
+          fail($sformatf("prdata %h on a write or error response at %h", apb_prdata, address));
+        end
+        if (write && address == CTRL && data[0] == 1'b0 && apb_pslverr === 1'b0) begin
+          run_low = 1'b1;
+        end
+        break;
+      end
+      if (access_cycles >= limit) begin
+        break;
+      end
+    end
+    #(DRIVE_NS);
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data);
+    apb_result_t result;
+    apb_access(1'b1, address, data, APB_LIMIT, result);
+    if (!result.done) begin
+      fail($sformatf("APB write %h: no pready in %0d access cycles", address, APB_LIMIT));
+    end else if (result.slverr) begin
+      fail($sformatf("APB write %h: pslverr", address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data);
+    apb_result_t result;
+    apb_access(1'b0, address, 32'h0, APB_LIMIT, result);
+    data = result.rdata;
+    if (!result.done) begin
+      fail($sformatf("APB read %h: no pready in %0d access cycles", address, APB_LIMIT));
+    end else if (result.slverr) begin
+      fail($sformatf("APB read %h: pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [15:0] address, input logic [31:0] data);
+    apb_result_t result;
+    apb_access(write, address, data, APB_LIMIT, result);
+    if (!result.done) begin
+      fail($sformatf("APB %s %h: no pready", write ? "write" : "read", address));
+    end else if (!result.slverr) begin
+      fail($sformatf("APB %s %h: OKAY where pslverr is due", write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic apb_check(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] want,
+                           input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== want) begin
+      fail($sformatf("%s: read %h from %h, expected %h under mask %h", what, data, address, want, mask));
+    end
+  endtask
+
+  function automatic logic [15:0] kernel_address(input int row, input int word);
+    return 16'((row * 8 + word) * 4);
+  endfunction
+
+  task automatic write_kernel_word(input int row, input int word, input logic [31:0] data);
+    apb_write(kernel_address(row, word), data);
+    set_kernel_word(kernel_rows, row, word, data);
+  endtask
+
+  task automatic load_bin(input int bin, input int low, input int high);
+    for (int r = bin * 16; r < bin * 16 + 16; r++) begin
+      for (int w = 0; w < 8; w++) begin
+        write_kernel_word(r, w, {8'(random_range(low, high)), 8'(random_range(low, high)),
+                                 8'(random_range(low, high)), 8'(random_range(low, high))});
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] phase_factor(input real phase, input real gain);
+    int re;
+    int im;
+    re = int'($floor(gain * 16384.0 * $cos(phase) + 0.5));
+    im = int'($floor(gain * 16384.0 * $sin(phase) + 0.5));
+    return {16'(im), 16'(re)};
+  endfunction
+
+  task automatic load_table();
+    for (int n = 0; n < TABLE_WORDS; n++) begin
+      tf_table[n] = phase_factor(6.2831853 * real'(random_word() % 1024) / 1024.0,
+                                 0.5 + real'(random_word() % 1000) / 1000.0);
+      apb_write(TABLE_BASE + 16'(4 * n), tf_table[n]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Tiles
+  // ==========================================================================
+
+  function automatic logic [63:0] make_record(input int tile_x, input int tile_y, input int bin,
+                                              input int amp, input bit eot);
+    return {35'h0, eot, 8'(amp), 6'(bin), 7'(tile_y + 16), 7'(tile_x + 16)};
+  endfunction
+
+  // Queues a tile on the source and its 576 beats on the sink.
+  task automatic add_tile(input logic [63:0] records [$]);
+    clear_tile(model_tile);
+    for (int n = 0; n < records.size(); n++) begin
+      records[n][28] = (n == records.size() - 1);
+      splat_point(model_tile, kernel_rows, records[n][28:0]);
+      source_queue.push_back(records[n]);
+    end
+    run_pass(model_tile, tf_table, model_crop);
+    for (int b = 0; b < TILE_BEATS; b++) begin
+      expected_beats.push_back(out_beat(model_crop, b));
+    end
+  endtask
+
+  task automatic add_random_tile(input int points, input int bin_list [$]);
+    logic [63:0] records [$];
+    for (int n = 0; n < points; n++) begin
+      records.push_back(make_record(random_range(-16, 79), random_range(-16, 79),
+                                    bin_list[random_range(0, bin_list.size() - 1)], random_range(0, 255), 1'b0));
+    end
+    add_tile(records);
+  endtask
+
+  task automatic wait_tiles(input int tiles);
+    while (tiles_received < tiles) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int tries = 0; tries < 400; tries++) begin
+      apb_read(STATUS, status);
+      if (status[0] === 1'b1) begin
+        return;
+      end
+    end
+    fail("STATUS.IDLE never returned");
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  // Both resets together from the random start state, then the kernel
+  // bin_list that the test uses and the whole transfer table.
+  task automatic start(input int bin_list [$]);
+    #(RESET_NS + 3.0);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    repeat (6) @(posedge pclk);
+    apb_check(STATUS, 32'h1F3, 32'h001, "STATUS after reset");
+    apb_check(CTRL, 32'h1, 32'h0, "CTRL after reset");
+    for (int b = 0; b < bin_list.size(); b++) begin
+      load_bin(bin_list[b], -128, 127);
+    end
+    load_table();
+    $display("tables loaded at clk %0d", cycle);
+  endtask
+
+  task automatic set_run(input bit run);
+    apb_write(CTRL, {31'h0, run});
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  // Mean cycles per tile at m_axis_tlast, leaving out the first round, in
+  // which all four partitions fill together.
+  task automatic stream_tiles(input int tiles, input int points, input int bin_list [$], output int interval);
+    int first;
+    first = tiles_received;
+    for (int t = 0; t < tiles; t++) begin
+      add_random_tile(points, bin_list);
+    end
+    wait_tiles(first + tiles);
+    interval = (tlast_cycles[first + tiles - 1] - tlast_cycles[first + 3]) / (tiles - 4);
+  endtask
+
+  task automatic test_workload();
+    int bin_list [$];
+    int interval;
+    bin_list = {4, 9, 13};
+    start(bin_list);
+    set_run(1'b1);
+    source_enable = 1'b1;
+    stream_tiles(12, 270, bin_list, interval);
+    $display("FIGURE tile_interval_cycles %0d", interval);
+    $display("FIGURE points_per_tile 270");
+
+    set_run(1'b0);
+    wait_idle();
+    apb_check(TILES_IN, 32'hFFFFFFFF, 32'd12, "TILES_IN");
+    apb_check(TILES_OUT, 32'hFFFFFFFF, 32'd12, "TILES_OUT");
+  endtask
+
+  // A sink that takes 12 beats in every 60 cycles keeps the interval. One
+  // at the modulator's own pace of a beat in 14 cycles slows the engine.
+  task automatic test_slow_sink();
+    int bin_list [$];
+    int interval;
+    bin_list = {5, 8};
+    start(bin_list);
+    set_run(1'b1);
+    source_enable = 1'b1;
+
+    sink_burst = 12;
+    stream_tiles(8, 270, bin_list, interval);
+    $display("FIGURE slow_sink_interval_cycles %0d", interval);
+    if (interval > TILE_BUDGET) begin
+      fail($sformatf("a sink at one beat in 5 cycles gives %0d cycles a tile, above %0d", interval, TILE_BUDGET));
+    end
+
+    sink_burst  = 0;
+    sink_period = 14;
+    stream_tiles(8, 270, bin_list, interval);
+    $display("FIGURE sink14_interval_cycles %0d", interval);
+    apb_check(TILES_OUT, 32'hFFFFFFFF, 32'd16, "TILES_OUT");
+  endtask
+
+  // ==========================================================================
+  // Test: rst_n in each pclk cycle of a kernel write and read
+  // ==========================================================================
+
+  // normal completion, in pclk edges after the setup edge
+  int normal_latest;
+
+  task automatic measure_access(input bit write, input int row, input int word);
+    apb_result_t result;
+    normal_latest = 0;
+    for (int n = 0; n < 6; n++) begin
+      apb_access(write, kernel_address(row, word), kernel_rows[row][32 * word +: 32], APB_LIMIT, result);
+      if (!result.done || result.slverr) begin
+        fail("undisturbed kernel access failed");
+      end
+      if (result.ready_edge - result.setup_edge > normal_latest) begin
+        normal_latest = result.ready_edge - result.setup_edge;
+      end
+    end
+    $display("kernel %s completes %0d pclk edges after its setup edge", write ? "write" : "read", normal_latest);
+  endtask
+
+  task automatic pulse_reset_at(input int edge_index, input real offset_ns, input bit apb_side);
+    while (int'(pcycle) < edge_index) begin
+      @(posedge pclk);
+    end
+    #(offset_ns);
+    if (apb_side) begin
+      presetn = 1'b0;
+      #(RESET_NS);
+      presetn = 1'b1;
+    end else begin
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // Reads back the row after a reset. The first read starts in the first
+  // pclk cycle after the reset and may see the reset (pslverr); from the
+  // sixth cycle on every read must complete normally.
+  task automatic read_row_after_reset(input int row, output logic [31:0] words [8]);
+    apb_result_t result;
+    int          release_edge;
+    release_edge = int'(pcycle);
+    for (int w = 0; w < 8; w++) begin
+      forever begin
+        apb_access(1'b0, kernel_address(row, w), 32'h0, APB_LIMIT, result);
+        if (!result.done) begin
+          fail("kernel read after the reset: no pready");
+          break;
+        end
+        if (!result.slverr) begin
+          words[w] = result.rdata;
+          break;
+        end
+        if (result.setup_edge > release_edge + 5) begin
+          fail($sformatf("pslverr %0d pclk cycles after rst_n rose", result.setup_edge - release_edge));
+          break;
+        end
+        if (result.ready_edge != result.setup_edge + 2) begin
+          fail("pslverr after rst_n not in the first access cycle");
+        end
+      end
+    end
+  endtask
+
+  task automatic test_apb_reset_sweep();
+    int          bin_list [$];
+    int          row;
+    int          word;
+    apb_result_t result;
+    logic [31:0] old_words [8];
+    logic [31:0] new_words [8];
+    logic [31:0] value;
+    int          offset;
+    real         phase;
+    bit          taken;
+
+    bin_list = {6, 7};
+    start(bin_list);
+    row  = 6 * 16 + 5;
+    word = 3;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      measure_access(kind == 0, row, word);
+      for (offset = -4; offset <= normal_latest + 1; offset++) begin
+        // falls early, midway and late in the pclk cycle
+        for (int late = 0; late < 3; late++) begin
+          int setup_edge;
+          for (int w = 0; w < 8; w++) begin
+            old_words[w] = kernel_rows[row][32 * w +: 32];
+          end
+          value      = random_word();
+          phase      = 0.9 + 3.2 * real'(late) + 0.3 * real'((offset + 4) % 4);
+          setup_edge = int'(pcycle) + 6;
+          fork
+            pulse_reset_at(setup_edge + offset, phase, 1'b0);
+            begin
+              while (int'(pcycle) < setup_edge - 1) begin
+                @(posedge pclk);
+              end
+              apb_access(kind == 0, kernel_address(row, word), value, APB_LIMIT, result);
+            end
+          join
+          if (result.setup_edge != setup_edge) begin
+            fail($sformatf("sweep access started at edge %0d, not %0d", result.setup_edge, setup_edge));
+          end
+
+          read_row_after_reset(row, new_words);
+          taken = (kind == 0) && (new_words[word] === value);
+          for (int w = 0; w < 8; w++) begin
+            if ((w != word || kind == 1) && new_words[w] !== old_words[w]) begin
+              fail($sformatf("rst_n at offset %0d: word %0d of the row changed to %h", offset, w, new_words[w]));
+            end
+          end
+          if (!taken && new_words[word] !== old_words[word]) begin
+            fail($sformatf("rst_n at offset %0d: word holds %h, neither old nor new", offset, new_words[word]));
+          end
+
+          $display("rst_n %s offset %0d + %0.1f ns: done %0d slverr %0d ready edge %0d taken %0d",
+                   kind == 0 ? "write" : "read", offset, phase, result.done, result.slverr,
+                   result.ready_edge - setup_edge, taken);
+          if (!result.done) begin
+            fail($sformatf("rst_n at offset %0d: access never completed", offset));
+          end
+          if (kind == 0) begin
+            if (!result.slverr && !taken) begin
+              fail($sformatf("rst_n at offset %0d: OKAY but the write was lost", offset));
+            end
+            if (offset <= 0 && taken) begin
+              fail($sformatf("rst_n at offset %0d, before the access: write took effect", offset));
+            end
+            if (offset >= 2 && !taken) begin
+              fail($sformatf("rst_n at offset %0d, after the access was carried out: write lost", offset));
+            end
+            if (taken) begin
+              set_kernel_word(kernel_rows, row, word, value);
+            end
+          end else begin
+            if (result.done && !result.slverr && result.rdata !== old_words[word]) begin
+              fail($sformatf("rst_n at offset %0d: read gave %h, not %h", offset, result.rdata, old_words[word]));
+            end
+          end
+          if (offset <= 0 && !result.slverr) begin
+            fail($sformatf("rst_n at offset %0d: OKAY for an access the reset caught", offset));
+          end
+          if (offset <= -3 && result.ready_edge != setup_edge + 2) begin
+            fail($sformatf("rst_n at offset %0d: response %0d edges after setup, not in the first access cycle",
+                           offset, result.ready_edge - setup_edge));
+          end
+          if (offset >= normal_latest - 1 && result.slverr) begin
+            fail($sformatf("rst_n at offset %0d, in the pready cycle: pslverr", offset));
+          end
+          if (result.done && result.ready_edge > setup_edge + offset + 6 && result.ready_edge > setup_edge + normal_latest) begin
+            fail($sformatf("rst_n at offset %0d: response only %0d edges after setup", offset,
+                           result.ready_edge - setup_edge));
+          end
+        end
+      end
+    end
+
+    // both resets together in the first access cycle of a kernel write
+    begin
+      int setup_edge;
+      for (int w = 0; w < 8; w++) begin
+        old_words[w] = kernel_rows[row][32 * w +: 32];
+      end
+      value      = random_word();
+      setup_edge = int'(pcycle) + 6;
+      fork
+        pulse_reset_at(setup_edge + 1, 2.0, 1'b0);
+        pulse_reset_at(setup_edge + 1, 2.0, 1'b1);
+        begin
+          while (int'(pcycle) < setup_edge - 1) begin
+            @(posedge pclk);
+          end
+          apb_access(1'b1, kernel_address(row, word), value, APB_LIMIT, result);
+        end
+      join
+      read_row_after_reset(row, new_words);
+      $display("both resets: done %0d slverr %0d word %h (old %h, new %h)", result.done, result.slverr,
+               new_words[word], old_words[word], value);
+      if (result.done && !result.slverr && new_words[word] !== value) begin
+        fail("both resets: OKAY but the write was lost");
+      end
+      for (int w = 0; w < 8; w++) begin
+        if (new_words[w] !== old_words[w] && !(w == word && new_words[w] === value)) begin
+          fail($sformatf("both resets: word %0d of the row holds %h", w, new_words[w]));
+        end
+      end
+      set_kernel_word(kernel_rows, row, word, new_words[word]);
+    end
+
+    // the engine still runs on the kernel that the sweep left
+    add_random_tile(6, bin_list);
+    set_run(1'b1);
+    source_enable = 1'b1;
+    wait_tiles(1);
+  endtask
+
+  // ==========================================================================
+  // Test: presetn in each pclk cycle of a frame-register write
+  // ==========================================================================
+
+  task automatic test_presetn_sweep();
+    int          bin_list [$];
+    apb_result_t result;
+    apb_result_t reference;
+    logic [31:0] data;
+    int          offset;
+    real         phase;
+    int          normal;
+    int          fall_edge;
+    bit          allow_none;
+    bit          allow_taken;
+
+    bin_list = {2, 3};
+    start(bin_list);
+
+    normal = 0;
+    for (int n = 0; n < 6; n++) begin
+      apb_access(1'b1, CTRL, 32'h0, APB_LIMIT, reference);
+      if (reference.ready_edge - reference.setup_edge > normal) begin
+        normal = reference.ready_edge - reference.setup_edge;
+      end
+    end
+    $display("CTRL write completes %0d pclk edges after its setup edge", normal);
+
+    for (offset = -4; offset <= normal + 2; offset++) begin
+      int setup_edge;
+      phase      = 0.9 + 0.8 * real'((offset + 4) % 8);
+      setup_edge = int'(pcycle) + 6;
+      fork
+        pulse_reset_at(setup_edge + offset, phase, 1'b1);
+        begin
+          while (int'(pcycle) < setup_edge - 1) begin
+            @(posedge pclk);
+          end
+          apb_access(1'b1, CTRL, 32'h1, APB_LIMIT, result);
+        end
+      join
+
+      // first access right after the reset: it must complete normally
+      while (presetn !== 1'b1) begin
+        @(posedge pclk);
+      end
+      apb_access(1'b0, CTRL, 32'h0, APB_LIMIT + 8, reference);
+      if (!reference.done || reference.slverr) begin
+        fail($sformatf("presetn at offset %0d: first read after the reset failed", offset));
+      end
+      data = reference.rdata;
+
+      // The APB side enters reset 2 to 4 pclk edges after the edge before
+      // presetn falls; the write is taken only if that is after the edge
+      // that ends its setup cycle.
+      fall_edge   = setup_edge + offset;
+      allow_none  = (fall_edge + 2 <= result.setup_edge + 1) && !result.postponed;
+      allow_taken = (fall_edge + 4 > result.setup_edge + 1) || result.postponed;
+      $display("presetn offset %0d: postponed %0d done %0d slverr %0d run %0d", offset, result.postponed,
+               result.done, result.slverr, data[0]);
+      if (result.postponed && !result.done) begin
+        fail($sformatf("presetn at offset %0d: write started after the reset did not complete", offset));
+      end
+      if (data[0] === 1'b1 && !allow_taken) begin
+        fail($sformatf("presetn at offset %0d: write taken though the APB side was in reset first", offset));
+      end
+      if (data[0] !== 1'b1 && !allow_none) begin
+        fail($sformatf("presetn at offset %0d: write lost after its request was raised", offset));
+      end
+      if (result.done && (result.slverr || data[0] !== 1'b1)) begin
+        fail($sformatf("presetn at offset %0d: completed with slverr %0d, run %b", offset, result.slverr, data[0]));
+      end
+      apb_write(CTRL, 32'h0);
+    end
+
+    // presetn alone leaves a running tile alone
+    add_random_tile(20, bin_list);
+    set_run(1'b1);
+    source_enable = 1'b1;
+    while (beats_received < 100) begin
+      @(posedge clk);
+    end
+    #(0.2 * period_ns);
+    presetn = 1'b0;
+    #(RESET_NS);
+    presetn = 1'b1;
+    wait_tiles(1);
+    apb_check(CTRL, 32'h1, 32'h1, "CTRL after presetn");
+    apb_check(TILES_OUT, 32'hFFFFFFFF, 32'h1, "TILES_OUT after presetn");
+  endtask
+
+  // ==========================================================================
+  // Test: rst_n in mid-transfer on both streams
+  // ==========================================================================
+
+  task automatic test_reset_streams();
+    int          bin_list [$];
+    int          accepted;
+    bin_list = {11, 12};
+    start(bin_list);
+    sink_period = 2;
+    for (int t = 0; t < 4; t++) begin
+      add_random_tile(8, bin_list);
+    end
+    set_run(1'b1);
+    source_enable = 1'b1;
+
+    // the next four tiles are large and arrive while tile 0 leaves
+    while (beats_received == 0) begin
+      @(posedge clk);
+    end
+    accepted = records_accepted;
+    for (int t = 0; t < 4; t++) begin
+      add_random_tile(240, bin_list);
+    end
+    while (records_accepted < accepted + 300) begin
+      @(posedge clk);
+    end
+    accepted = records_accepted;
+    repeat (20) @(posedge clk);
+    if (records_accepted == accepted || source_queue.size() == 0) begin
+      fail("point stream idle when the reset comes");
+    end
+
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    $display("rst_n during %0d records and %0d beats", records_accepted - accepted, beats_received);
+
+    // the partial tile is dropped, and so are the records not yet taken
+    source_enable = 1'b0;
+    source_queue.delete();
+    expected_beats.delete();
+    beat_index = 0;
+
+    @(posedge clk);
+    if (s_axis_tready !== 1'b0) begin
+      fail("s_axis_tready high in the first cycle after rst_n");
+    end
+
+    // RUN is back to 0, and the first accesses may still see the reset
+    for (int tries = 0; tries < 8; tries++) begin
+      apb_result_t result;
+      apb_access(1'b1, CTRL, 32'h1, APB_LIMIT, result);
+      if (result.done && !result.slverr) begin
+        break;
+      end
+    end
+    apb_check(TILES_IN, 32'hFFFFFFFF, 32'h0, "TILES_IN after rst_n");
+    apb_check(CTRL, 32'h1, 32'h1, "CTRL after the restart");
+    for (int t = 0; t < 4; t++) begin
+      add_random_tile(10, bin_list);
+    end
+    tiles_received = 0;
+    source_enable  = 1'b1;
+    wait_tiles(4);
+    apb_check(TILES_OUT, 32'hFFFFFFFF, 32'h4, "TILES_OUT after the restart");
+  endtask
+
+  // ==========================================================================
+  // Test: transfer-table write while running
+  // ==========================================================================
+
+  task automatic test_table_write_running();
+    int          bin_list [$];
+    logic [31:0] status;
+    bin_list = {20, 21};
+    start(bin_list);
+    add_random_tile(40, bin_list);
+    set_run(1'b1);
+    source_enable = 1'b1;
+
+    // running: every table and kernel access is refused
+    for (int n = 0; n < 8; n++) begin
+      apb_expect_error(1'b1, TABLE_BASE + 16'(4 * random_range(0, 1023)), random_word());
+    end
+    apb_expect_error(1'b1, TABLE_BASE, 32'h0);
+    apb_expect_error(1'b1, kernel_address(20 * 16 + 3, 2), random_word());
+    apb_expect_error(1'b0, kernel_address(20 * 16 + 3, 2), 32'h0);
+    apb_read(STATUS, status);
+    if (status[1] !== 1'b1 || status[0] !== 1'b0 || status[7:4] !== 4'b0001) begin
+      fail($sformatf("STATUS %h while partition 0 runs the first tile", status));
+    end
+    wait_tiles(1);
+
+    // stopped but not idle: a tile is half sent when RUN drops
+    source_gap = 95;
+    begin
+      logic [63:0] records [$];
+      for (int n = 0; n < 30; n++) begin
+        records.push_back(make_record(random_range(0, 63), random_range(0, 63), 21, random_range(0, 255), 1'b0));
+      end
+      add_tile(records);
+    end
+    while (records_accepted < 40 + 10) begin
+      @(posedge clk);
+    end
+    set_run(1'b0);
+    apb_read(STATUS, status);
+    if (status[0] !== 1'b0) begin
+      fail("STATUS.IDLE with half a tile in the engine");
+    end
+    apb_expect_error(1'b1, TABLE_BASE + 16'h10, random_word());
+    apb_expect_error(1'b1, kernel_address(21 * 16, 0), random_word());
+    source_gap = 0;
+    set_run(1'b1);
+    wait_tiles(2);
+
+    // stopped and idle: the table takes writes again, and they show
+    set_run(1'b0);
+    wait_idle();
+    for (int n = 0; n < 64; n++) begin
+      int entry;
+      entry           = random_range(0, 1023);
+      tf_table[entry] = phase_factor(6.2831853 * real'(random_word() % 1024) / 1024.0, 1.0);
+      apb_write(TABLE_BASE + 16'(4 * entry), tf_table[entry]);
+    end
+    apb_check(kernel_address(20 * 16 + 3, 2), 32'hFFFFFFFF, kernel_rows[20 * 16 + 3][64 +: 32],
+              "kernel word after refused writes");
+    add_random_tile(40, bin_list);
+
+    // empty tile: one record with amplitude 0 gives phase 0 throughout
+    begin
+      logic [63:0] records [$];
+      records = {make_record(30, 30, 20, 0, 1'b1)};
+      add_tile(records);
+    end
+    set_run(1'b1);
+    wait_tiles(4);
+    for (int b = 0; b < TILE_BEATS; b++) begin
+      if (out_beat(model_crop, b) !== 32'h0) begin
+        fail("model gives a nonzero phase for the empty tile");
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: kernel word read-modify-write and register map
+  // ==========================================================================
+
+  task automatic test_kernel_word_rmw();
+    int          bin_list [$];
+    int          row;
+    logic [31:0] value;
+    logic [63:0] records [$];
+    bin_list = {30, 31};
+    start(bin_list);
+
+    // rewrite single words and read back whole rows
+    for (int n = 0; n < 6; n++) begin
+      int word;
+      row   = bin_list[n % 2] * 16 + random_range(0, 15);
+      word  = (n == 0) ? 0 : (n == 1) ? 7 : random_range(0, 7);
+      value = random_word();
+      write_kernel_word(row, word, value);
+      for (int w = 0; w < 8; w++) begin
+        apb_check(kernel_address(row, w), 32'hFFFFFFFF, kernel_rows[row][32 * w +: 32],
+                  $sformatf("row %0d word %0d after writing word %0d", row, w, word));
+      end
+    end
+
+    // register map
+    apb_expect_error(1'b0, TABLE_BASE + 16'h40, 32'h0);
+    apb_expect_error(1'b1, STATUS, 32'hFFFFFFFF);
+    apb_expect_error(1'b1, TILES_IN, 32'h5);
+    apb_expect_error(1'b1, TILES_OUT, 32'h5);
+    apb_expect_error(1'b0, ERROR_CLEAR, 32'h0);
+    apb_expect_error(1'b1, 16'h9000, 32'h1);
+    apb_expect_error(1'b0, 16'hF014, 32'h0);
+    apb_expect_error(1'b1, 16'hEFFC, 32'h1);
+    apb_check(STATUS, 32'h1F3, 32'h001, "STATUS after refused writes");
+    apb_check(TILES_IN, 32'hFFFFFFFF, 32'h0, "TILES_IN after refused write");
+    apb_write(CTRL, 32'hFFFFFFFE);
+    apb_check(CTRL, 32'hFFFFFFFF, 32'h0, "CTRL unused bits");
+
+    // a tile through the rewritten rows, one record with a reserved bit
+    for (int n = 0; n < 24; n++) begin
+      records.push_back(make_record(random_range(-16, 79), random_range(-16, 79), bin_list[n % 2],
+                                    random_range(64, 255), 1'b0));
+    end
+    records[5][45] = 1'b1;
+    add_tile(records);
+    set_run(1'b1);
+    source_enable = 1'b1;
+    wait_tiles(1);
+    apb_check(STATUS, 32'h100, 32'h100, "RECORD_ERROR after a reserved bit");
+    apb_write(ERROR_CLEAR, 32'h0);
+    apb_check(STATUS, 32'h100, 32'h100, "RECORD_ERROR after writing 0");
+    apb_write(ERROR_CLEAR, 32'h100);
+    apb_check(STATUS, 32'h100, 32'h000, "RECORD_ERROR after clearing");
+    apb_check(TILES_IN, 32'hFFFFFFFF, 32'h1, "TILES_IN");
+    apb_check(TILES_OUT, 32'hFFFFFFFF, 32'h1, "TILES_OUT");
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    #1;
+    random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+    void'(random_word());
+    for (int r = 0; r < KERNEL_ROWS; r++) begin
+      kernel_rows[r] = '0;
+    end
+    $display("tb_top: test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 220000;
+        test_workload();
+      end
+      "apb_reset_sweep": begin
+        watchdog_cycles = 200000;
+        test_apb_reset_sweep();
+      end
+      "presetn_sweep": begin
+        watchdog_cycles = 80000;
+        test_presetn_sweep();
+      end
+      "reset_streams": begin
+        watchdog_cycles = 120000;
+        test_reset_streams();
+      end
+      "table_write_running": begin
+        watchdog_cycles = 120000;
+        test_table_write_running();
+      end
+      "kernel_word_rmw": begin
+        watchdog_cycles = 80000;
+        test_kernel_word_rmw();
+      end
+      "slow_sink": begin
+        watchdog_cycles = 330000;
+        test_slow_sink();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (expected_beats.size() != 0) begin
+      fail($sformatf("%0d beats never arrived", expected_beats.size()));
+    end
+    if (errors == 0) begin
+      $display("tb_top: %s passed at clk %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("tb_top: %s failed with %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+      $error("tb_top failed");
+    end
+    $finish;
+  end
+
+endmodule
