@@ -62,7 +62,13 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1 +verilator+rand+reset+2",
+      "+test=apb_reset_sweep +verilator+rand+reset+2",
+      "+test=presetn_sweep +verilator+rand+reset+2",
+      "+test=reset_streams +seed=4 +verilator+rand+reset+2",
+      "+test=table_write_running +seed=2 +verilator+rand+reset+2",
+      "+test=kernel_word_rmw +seed=3 +verilator+rand+reset+2",
+      "+test=slow_sink +seed=5 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

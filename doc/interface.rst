@@ -172,8 +172,9 @@ is 0 for a write and for any access with ``pslverr``.
 
 Every access is carried out on the ``clk`` side through a request and
 acknowledge handshake (Chachalaca-HGE specification, section 6.3), so even a
-register read has wait states. An access normally completes in its fourth or
-fifth access cycle. A transfer-table write made within about 140 ``clk``
+register read has wait states. A register access or a kernel word write
+normally completes in its fourth or fifth access cycle, and a kernel word read
+by its eighth. A transfer-table write made within about 140 ``clk``
 cycles after ``rst_n`` is released waits until every partition has cleared its
 tile buffer. No access takes more than 32 access cycles while neither reset is
 asserted.
@@ -235,8 +236,7 @@ out there.
 -------------
 
 The response of each access is given in the following table. An access that
-completes with ``pslverr`` has no effect, with the one exception given in
-section 8.2.
+completes with ``pslverr`` has no effect.
 
 +--------------------------+------------------------+------------------------------------------+
 | Access                   | Condition              | Response                                 |
@@ -452,39 +452,41 @@ configuration or credit into a partition before it shows ``st_ready``.
 The ``clk`` side's reset state is synchronized into ``pclk``. An APB access
 that the ``clk`` side has not carried out before its reset completes with
 ``pslverr`` and is never carried out later. An access that the ``clk`` side
-carried out just before its reset keeps its effect. The outcome depends
-on the cycle of the transfer in which ``rst_n`` falls, as given in the following
+carried out before its reset completes without ``pslverr`` and keeps its
+effect, so the response always tells whether the access was taken. To make
+this hold, the APB side waits 4 ``pclk`` cycles after it sees the ``clk`` side in
+reset for an acknowledge that may still be crossing. The outcome depends on
+the cycle of the transfer in which ``rst_n`` falls, as given in the following
 table.
 
 +--------------------------------+--------------------------------+--------------------------------+
 | ``rst_n`` falls                | ``pready`` and ``pslverr``     | Effect                         |
 +================================+================================+================================+
-| 3 or more ``pclk`` cycles      | Both high in the first access  | None                           |
-| before the setup cycle         | cycle                          |                                |
+| Early enough that the APB side | Both high in the first access  | None                           |
+| sees the ``clk`` side in reset | cycle                          |                                |
+| by the end of the setup cycle  |                                |                                |
+| (3 or more ``pclk`` cycles     |                                |                                |
+| before it)                     |                                |                                |
 +--------------------------------+--------------------------------+--------------------------------+
-| In the 2 cycles before the     | Both high in the first access  | None                           |
-| setup cycle, in the setup      | cycle, or in the cycle after   |                                |
-| cycle, or in the first access  | the reset state has crossed    |                                |
-| cycle before the ``clk`` side  | (at most 4 cycles after        |                                |
-| has carried out the access     | ``rst_n`` falls)               |                                |
+| Later, before the ``clk`` side | ``pready`` high at most 10     | None                           |
+| has carried out the access     | ``pclk`` cycles after ``rst_n``|                                |
+|                                | falls, with ``pslverr`` high   |                                |
 +--------------------------------+--------------------------------+--------------------------------+
-| In the first access cycle      | ``pready`` high when the       | Taken. A kernel or table write |
-| after the ``clk`` side has     | acknowledge or the reset state | stays written (a kernel row    |
-| carried out the access, or in  | crosses, whichever is first.   | whole, never in part). A       |
-| a later access cycle before    | ``pslverr`` low in the first   | register write is then         |
-| ``pready``                     | case (unless the access is     | overridden by the register's   |
-|                                | refused) and high in the       | reset value                    |
-|                                | second                         |                                |
+| After the ``clk`` side has     | ``pready`` high when the       | Taken. A kernel or table write |
+| carried out the access and     | acknowledge crosses, with      | stays written (a kernel row    |
+| before ``pready``              | ``pslverr`` low (unless the    | whole, never in part). A       |
+|                                | access is refused)             | register write is then         |
+|                                |                                | overridden by the register's   |
+|                                |                                | reset value                    |
 +--------------------------------+--------------------------------+--------------------------------+
 | In the cycle of ``pready`` or  | The access completed normally  | Taken, then reset as above     |
 | later                          |                                |                                |
 +--------------------------------+--------------------------------+--------------------------------+
 
-An access is carried out at one ``clk`` edge, normally within about 7 ns of the
-start of the first access cycle, so the third row covers the end of the first
-access cycle and the cycles after it. A write that completes with ``pslverr``
-in the third row is the exception named in section 5.4, and software that sees
-it should repeat the write after the reset.
+The ``clk`` side carries out an access at one ``clk`` edge, a few ``clk`` cycles
+after the request rises at the end of the setup cycle. A kernel or table
+write that the ``clk`` side would carry out in the last two cycles before the
+core enters reset is held back, so it is not taken and ends with ``pslverr``.
 
 8.3 presetn alone
 -----------------

@@ -583,7 +583,8 @@ follows:
    ``ack``.
 3. The APB side sees ``ack`` through ``sync_2ff``, completes the access with the
    response and drops ``req``. If it sees the ``clk`` side's reset state before
-   ``ack``, it completes the access with ``pslverr`` instead and drops ``req``.
+   ``ack``, it waits 4 more ``pclk`` cycles for an ``ack`` still crossing, and
+   completes the access with ``pslverr`` if none comes.
 4. The ``clk`` side sees ``req`` low and drops ``ack``.
 
 The ``clk`` side carries out only a request that it sees rise after it has
@@ -613,10 +614,10 @@ the same outcomes as the APB master sees them, cycle by cycle.
 | ``st_ready``)              | the kernel row untouched       |                                |
 +----------------------------+--------------------------------+--------------------------------+
 | D. Carried out, ``ack``    | Effect kept (a register write  | Effect kept. The response is   |
-| not yet seen by the APB    | is then reset). OKAY if        | lost and ``pready`` stays low  |
-| side                       | ``ack`` crosses before the     |                                |
-|                            | reset state, otherwise         |                                |
-|                            | ``pslverr``                    |                                |
+| not yet seen by the APB    | is then reset). OKAY, because  | lost and ``pready`` stays low  |
+| side                       | ``ack`` crosses within 4       |                                |
+|                            | ``pclk`` cycles of the reset   |                                |
+|                            | state                          |                                |
 +----------------------------+--------------------------------+--------------------------------+
 | E. Completion cycle        | Completed normally, then the   | Completed normally, then the   |
 |                            | reset                          | reset                          |

@@ -111,12 +111,24 @@ module hge_apb (
       apb_prdata   <= '0;
     end else begin
       case (apb_state)
+        // The request rises at the end of the setup cycle when the handshake
+        // is idle, and a clk side known to be in reset is answered at once.
         P_IDLE: begin
           if (apb_psel) begin
             hold_write <= apb_pwrite;
             hold_addr  <= apb_paddr[15:2];
             hold_wdata <= apb_pwdata;
-            apb_state  <= P_START;
+            if (!clk_alive_sync) begin
+              apb_pready  <= 1'b1;
+              apb_pslverr <= 1'b1;
+              apb_prdata  <= '0;
+              apb_state   <= P_DONE;
+            end else if (!acknowledge_sync && !refuse_sync) begin
+              request   <= 1'b1;
+              apb_state <= P_WAIT;
+            end else begin
+              apb_state <= P_START;
+            end
           end
         end
 

@@ -205,8 +205,8 @@ module hge_regs (
               end else if (hit_tiles_out) begin
                 cmd_error <= cmd_write;
                 cmd_rdata <= cmd_write ? 32'd0 : tiles_out;
-              end else if (!hit_error_clear) begin
-                cmd_error <= 1'b1;
+              end else begin
+                cmd_error <= !(hit_error_clear && cmd_write);
               end
             end
           end
