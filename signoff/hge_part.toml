@@ -57,3 +57,14 @@ input_ns  = [-0.03, 0.25]
 output_ns = [0.0, 0.25]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Own checks seen to fail
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "scan_input_tied_low"
+build   = "python3 tests/faults/retie_scan_input.py build/hge_part/pnr/4_place.v build/hge_part/pnr/4_place.v 5000"
+command = "make -f scripts/checks.mk scan-sim-part"
+says    = "scan shift failed"
+needs   = ["build/hge_part/pnr/4_place.v"]

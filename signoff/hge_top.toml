@@ -75,3 +75,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Own checks seen to fail
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "partition_turned"
+build   = "python3 tests/faults/flip_partition.py build/hge_top/pnr/4_place.def build/hge_top/pnr/4_place.def u_part0"
+command = "make -f scripts/checks.mk check-floorplan-top"
+says    = "FLOORPLAN CHECK FAIL"
+needs   = ["build/hge_top/pnr/4_place.def", "build/hge_part/pnr/hge_part.lef"]
+
+[[fault]]
+name    = "output_valid_without_reset"
+build   = "python3 tests/faults/drop_reset.py rtl/top/hge_out.sv rtl/top \"m_axis_tvalid <= 1'b0;\""
+command = "make -f scripts/checks.mk xcheck"
+says    = "control outputs unknown after reset"

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# checks.mk: floorplan, scan shift and reset checks
+# ----------------------------------------------------------------------------
+
+OPENROAD   ?= openroad
+PYTHON     ?= $(or $(PYTHON_EXE),python3)
+YOSYS      ?= yosys
+BUILD      ?= build
+THREADS    ?= 4
+FLOW_HOME  ?= /opt/orfs/flow
+ASAP7_DIR  ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_DIR ?= $(BUILD)/checks
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed layouts
+# ----------------------------------------------------------------------------
+
+PART_CHECK_DEF ?= $(BUILD)/hge_part/pnr/4_place.def
+TOP_CHECK_DEF  ?= $(BUILD)/hge_top/pnr/4_place.def
+PART_CHECK_LEF ?= $(BUILD)/hge_part/pnr/hge_part.lef
+
+# The script prints one line a check and exits non-zero on any failure.
+define floorplan_check
+	mkdir -p $(CHECKS_DIR)
+	@LEVEL=$(1) DEF=$(2) PART_LEF=$(PART_CHECK_LEF) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  > $(CHECKS_DIR)/floorplan_$(1).log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(CHECKS_DIR)/floorplan_$(1).log \
+	  || tail -n 20 $(CHECKS_DIR)/floorplan_$(1).log; exit $$status
+endef
+
+check-floorplan-part:
+	$(call floorplan_check,hge_part,$(PART_CHECK_DEF))
+
+check-floorplan-top:
+	$(call floorplan_check,hge_top,$(TOP_CHECK_DEF))
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# Models of every flavour come from the typical Liberty views. The clock gate
+# has no function there, so its own model is in tb/models. Taps come from the
+# platform's empty modules.
+CELL_MODELS  := $(CHECKS_DIR)/models/asap7_cells.v
+EMPTY_CELLS  := $(ASAP7_DIR)/verilog/stdcell/empty.v
+CELL_LIBERTY := $(foreach vt,RVT LVT SLVT, \
+                  $(foreach group,AO INVBUF OA SIMPLE, \
+                    $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)) \
+                  $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_*.lib))
+
+$(CELL_MODELS):
+	mkdir -p $(@D)
+	$(YOSYS) -q -p "$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func -ignore_miss_dir \
+	  -ignore_miss_data_latch $(lib);) write_verilog -noattr $@"
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+PART_SCAN_NETLIST ?= $(BUILD)/hge_part/pnr/4_place.v
+TOP_SCAN_NETLIST  ?= $(BUILD)/hge_top/pnr/4_place.v
+
+# The chain table is traced afresh on every run, because the netlist can be
+# given on the command line and be older than a table left by another run.
+scan-sim-part: $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/scan_part
+	$(PYTHON) scripts/scan_chains.py $(PART_SCAN_NETLIST) hge_part 8 $(CHECKS_DIR)/scan_part/scan_part_chains.svh
+	$(call run_bench,tb/scan/scan_part.f,+incdir+$(CHECKS_DIR)/scan_part $(CELL_MODELS) $(EMPTY_CELLS) \
+	  $(PART_SCAN_NETLIST),scan_part,$(CHECKS_DIR)/scan_part/scan_part.log)
+
+scan-sim-top: $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/scan_top
+	$(PYTHON) scripts/scan_chains.py $(TOP_SCAN_NETLIST) hge_top 36 $(CHECKS_DIR)/scan_top/scan_top_chains.svh
+	$(call run_bench,tb/scan/scan_top.f,+incdir+$(CHECKS_DIR)/scan_top $(CELL_MODELS) $(EMPTY_CELLS) \
+	  $(TOP_SCAN_NETLIST),scan_top,$(CHECKS_DIR)/scan_top/scan_top.log)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+# A file of the same name in XCHECK_PATCHED stands in for the RTL file.
+XCHECK_PATCHED ?=
+XCHECK_SOURCES := $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+XCHECK_RTL = $(foreach file,$(XCHECK_SOURCES), \
+               $(or $(if $(XCHECK_PATCHED),$(wildcard $(XCHECK_PATCHED)/$(notdir $(file)))),$(file)))
+
+xcheck:
+	mkdir -p $(CHECKS_DIR)
+	$(call run_bench,tb/xcheck_top.f,$(strip $(XCHECK_RTL)),xcheck_top,$(CHECKS_DIR)/xcheck.log)
+
+.PHONY: check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top xcheck
+
+include tools/sim_checks.mk
