@@ -63,8 +63,8 @@ SYNTH_ENV = SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" \
 
 # Each run reads a copy of the RTL, so that files edited during the run can't
 # make the netlist and the equivalence reference disagree.
-$(BUILD)/hge_part/synth/hge_part.v: $(PART_RTL) $(SYNTH_SCRIPT) \
-                                    constraints/hge_part_func.sdc constraints/hge_part_common.sdc
+$(BUILD)/hge_part/synth/hge_part.v: $(call sig,$(PART_RTL) $(SYNTH_SCRIPT) \
+                                    constraints/hge_part_func.sdc constraints/hge_part_common.sdc)
 	rm -rf $(BUILD)/hge_part/synth $(BUILD)/hge_part/rtl
 	mkdir -p $(BUILD)/hge_part/synth $(BUILD)/hge_part/rtl
 	cp --parents $(PART_RTL) $(BUILD)/hge_part/rtl/
@@ -73,8 +73,8 @@ $(BUILD)/hge_part/synth/hge_part.v: $(PART_RTL) $(SYNTH_SCRIPT) \
 	  $(SYNTH) $(SYNTH_SCRIPT) hge_part $(BUILD)/hge_part/synth $(addprefix $(BUILD)/hge_part/rtl/,$(PART_RTL)) \
 	  > $(BUILD)/hge_part/synth.log 2>&1 || (tail -20 $(BUILD)/hge_part/synth.log; false)
 
-$(BUILD)/hge_top/synth/hge_top.v: $(TOP_RTL) $(SYNTH_SCRIPT) \
-                                  constraints/hge_top_func.sdc constraints/hge_top_common.sdc
+$(BUILD)/hge_top/synth/hge_top.v: $(call sig,$(TOP_RTL) $(SYNTH_SCRIPT) \
+                                  constraints/hge_top_func.sdc constraints/hge_top_common.sdc)
 	rm -rf $(BUILD)/hge_top/synth $(BUILD)/hge_top/rtl
 	mkdir -p $(BUILD)/hge_top/synth $(BUILD)/hge_top/rtl
 	cp --parents $(TOP_RTL) $(BUILD)/hge_top/rtl/
