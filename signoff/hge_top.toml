@@ -46,7 +46,7 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "hge_part"
 lef  = "build/hge_part/pnr/hge_part.lef"
-lib  = { slow = "build/hge_part/pnr/hge_part_slow.lib", fast = "build/hge_part/pnr/hge_part_fast.lib" }
+lib  = { slow = "build/hge_part/pnr/hge_part_slow.lib", typical = "build/hge_part/pnr/hge_part_typical.lib", fast = "build/hge_part/pnr/hge_part_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones

@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# part.mk: layout stages of the partition
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+PART_NETLIST ?= $(BUILD)/hge_part/synth/hge_part.v
+PART_SDC     ?= constraints/hge_part_func.sdc
+PART_DIR     ?= $(BUILD)/hge_part/pnr
+
+PART_ENV = NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) PNR_DIR=$(PART_DIR) THREADS=$(THREADS)
+PART_COMMON = flow/part/settings.tcl flow/platform.tcl flow/procs.tcl
+
+# Each stage reads the previous stage's database; the log keeps the whole run.
+define part_stage
+	mkdir -p $(PART_DIR)
+	$(PART_ENV) $(PNR) -exit flow/part/$(1).tcl > $(PART_DIR)/$(1).log 2>&1 \
+	  || (tail -20 $(PART_DIR)/$(1).log; false)
+endef
+
+$(PART_DIR)/1_floorplan.odb: $(call sig,flow/part/floorplan.tcl $(PART_COMMON) $(PART_SDC) constraints/hge_part_common.sdc) $(PART_NETLIST)
+	$(call part_stage,floorplan)
+
+$(PART_DIR)/2_scan.odb: $(call sig,flow/part/scan.tcl flow/scan.tcl) $(PART_DIR)/1_floorplan.odb
+	$(call part_stage,scan)
+
+$(PART_DIR)/3_pdn.odb: $(call sig,flow/part/pdn.tcl) $(PART_DIR)/2_scan.odb
+	$(call part_stage,pdn)
+
+$(PART_DIR)/4_place.odb $(PART_DIR)/4_place.def &: $(call sig,flow/part/place.tcl) $(PART_DIR)/3_pdn.odb
+	$(call part_stage,place)
+
+# The LEF comes with the slow view. Each corner has a session of its own, and
+# the typical view serves the power analysis at the top.
+$(PART_DIR)/hge_part.lef $(PART_DIR)/hge_part_slow.lib &: $(call sig,flow/part/abstract.tcl) $(PART_DIR)/4_place.odb
+	CORNER=slow $(PART_ENV) $(PNR) -exit flow/part/abstract.tcl \
+	  > $(PART_DIR)/abstract_slow.log 2>&1 || (tail -20 $(PART_DIR)/abstract_slow.log; false)
+
+$(PART_DIR)/hge_part_fast.lib: $(call sig,flow/part/abstract.tcl) $(PART_DIR)/4_place.odb
+	CORNER=fast $(PART_ENV) $(PNR) -exit flow/part/abstract.tcl \
+	  > $(PART_DIR)/abstract_fast.log 2>&1 || (tail -20 $(PART_DIR)/abstract_fast.log; false)
+
+$(PART_DIR)/hge_part_typical.lib: $(call sig,flow/part/abstract.tcl) $(PART_DIR)/4_place.odb
+	CORNER=typical $(PART_ENV) $(PNR) -exit flow/part/abstract.tcl \
+	  > $(PART_DIR)/abstract_typical.log 2>&1 || (tail -20 $(PART_DIR)/abstract_typical.log; false)
+
+$(PART_DIR)/4_place.png: $(call sig,flow/image.tcl) $(PART_DIR)/4_place.def
+	SETTINGS=flow/part/settings.tcl DEF=$(PART_DIR)/4_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit flow/image.tcl > $(PART_DIR)/image.log 2>&1 \
+	  || (tail -20 $(PART_DIR)/image.log; false)
+
+part-floorplan: $(PART_DIR)/1_floorplan.odb
+part-scan:      $(PART_DIR)/2_scan.odb
+part-pdn:       $(PART_DIR)/3_pdn.odb
+part-place:     $(PART_DIR)/4_place.odb
+part-abstract:  $(PART_DIR)/hge_part.lef $(PART_DIR)/hge_part_slow.lib $(PART_DIR)/hge_part_fast.lib \
+                $(PART_DIR)/hge_part_typical.lib
+part-image:     $(PART_DIR)/4_place.png
+
+part-early: $(PART_DIR)/4_place.def
+	$(SIGNOFF) run signoff/hge_part.toml --early $(PART_DIR)/4_place.def

@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: partition layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return $default
+}
+
+set design_name        hge_part
+set macro_masters      {fakeregfile_128x64 fakeram7_256x32}
+set hard_blocks        {}
+set block_views        {}
+
+set netlist            [setting_from_env NETLIST build/hge_part/synth/hge_part.v]
+set sdc_file           [setting_from_env SDC     constraints/hge_part_func.sdc]
+set result_dir         [setting_from_env PNR_DIR build/hge_part/pnr]
+set report_dir         $result_dir/reports
+set thread_count       [setting_from_env THREADS 4]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core utilization counts cells and macros, with every flop at its scan twin's size.
+set core_utilization   0.62
+set core_aspect        [expr {160.0 / 150.0}]
+set core_margin        1.08
+set site_name          asap7sc7p5t
+set site_width         0.054
+set row_height         0.27
+
+# Banks: two rows of eight on the south and north core edges, pins west
+set bank_master        fakeregfile_128x64
+set bank_columns       8
+set bank_orient        R0
+
+# Transfer tables: two stacks of two at the east edge, under banks 6 and 7
+set table_master       fakeram7_256x32
+set table_orient       R0
+set table_stack_gap    1.08
+set table_clearance    0.54
+
+# Layer of the macro pins, whose tracks the macro origins follow
+set macro_pin_layer    M4
+
+# Row keep-out around every macro
+set macro_halo_x       1.08
+set macro_halo_y       1.08
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Every port is on the west edge, bottom to top in this order. The clock pin
+# sits at mid-height, in the middle of the kernel row bus.
+set pin_layer          M4
+set pin_pitch          0.192
+set clock_port         clk
+set pin_center_group   kr_data*
+set pin_order {
+  scan_in*   scan_en    test_mode  rst_n
+  cfg_*      pt_*
+  kr_req     kr_bin*    kr_row*    kr_valid   kr_data*
+  smp_*      st_*       scan_out*
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain numbers of each clock domain, by the port at the clock tree's root
+set scan_chains        {clk {0 1 2 3 4 5 6 7}}
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_column_width  6.0
+set sync_first_stage   *meta*
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+#                      layer  width  spacing  pitch  offset
+set rail_m1            {M1    0.018  -        0.54   0}
+set rail_m2            {M2    0.018  -        0.54   0}
+set strap_m5           {M5    0.12   0.072    5.4    0.300}
+set strap_m6           {M6    0.288  0.096    5.4    0.513}
+set supply_pin_layer   M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+set route_adjustment   0.25
+set place_density      0.65
+set placement_seed     1
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Stage whose database gives the LEF and timing views
+set abstract_source    4_place

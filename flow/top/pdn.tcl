@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl: top-level power grid, M1 to M9
+# ----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+source flow/platform.tcl
+source flow/procs.tcl
+set_thread_count $thread_count
+
+read_db $result_dir/2_scan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5/M6 straps feed the spine cells. M7 runs over the whole die and
+# reaches the partitions' M6 supply pins. M8 and M9 carry the bump supply.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+foreach rail [list $rail_m1 $rail_m2] {
+  lassign $rail layer width
+  add_pdn_stripe -grid core -layer $layer -width $width -followpins
+}
+foreach strap [list $strap_m5 $strap_m6 $strap_m7 $strap_m8 $strap_m9] {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset -extend_to_core_ring
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# Partition supply pins are M6 straps under the top's M7 straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+# SRAM supply pins are M4 bars under the M5 straps.
+define_pdn_grid -name memories -voltage_domains CORE -macro -default \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $result_dir/3_pdn.odb

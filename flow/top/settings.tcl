@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: top-level layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return $default
+}
+
+set design_name        hge_top
+set macro_masters      {fakeram_256x64 fakeram7_256x256}
+set hard_blocks        {hge_part}
+set block_views        [dict create hge_part [setting_from_env PART_DIR build/hge_part/pnr]]
+
+set netlist            [setting_from_env NETLIST build/hge_top/synth/hge_top.v]
+set sdc_file           [setting_from_env SDC     constraints/hge_top_func.sdc]
+set result_dir         [setting_from_env PNR_DIR build/hge_top/pnr]
+set report_dir         $result_dir/reports
+set thread_count       [setting_from_env THREADS 4]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The die is two partitions wide plus the spine and two high plus the plain
+# channel. The partition size comes from its LEF.
+set spine_width        96.0
+set plain_channel      10.0
+set site_name          asap7sc7p5t
+set site_width         0.054
+set row_height         0.27
+
+# Partitions: tile n goes to u_part(n mod 4), lower pair first, west column mirrored
+set partition_master   hge_part
+set partition_orients  {MY R0}
+
+# Kernel store: 2 x 2 at the die centre, pins facing the channel between columns
+set kernel_master      fakeram7_256x256
+set kernel_channel     13.5
+set kernel_stack_gap   4.0
+set kernel_orients     {MY R0}
+
+# Source FIFOs: one beside each partition's spine edge, pins toward the spine centre
+set fifo_master        fakeram_256x64
+set fifo_edge_gap      8.0
+set fifo_die_margin    20.0
+set fifo_orients       {MY R0}
+
+# Layer of the macro pins, whose tracks the macro origins follow
+set macro_pin_layer    M4
+
+# Row keep-out around every macro and partition
+set macro_halo_x       1.08
+set macro_halo_y       1.08
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Source, APB, clock, reset and test pins on the south edge at the spine, the
+# phase stream on the north edge. The clock pin is at the spine centre, where
+# the H-tree trunk starts.
+set pin_layer          M5
+set pin_pitch          0.192
+set clock_port         clk
+set south_pin_order {
+  apb_*       pclk         presetn
+  scan_in[35] scan_out[35] test_mode  scan_en
+  scan_in*    scan_out*
+  clk         rst_n        s_axis_*
+}
+set north_pin_order {
+  m_axis_*
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain numbers of each clock domain, by the port at the clock tree's root
+set scan_chains        {clk {32 33 34} pclk {35}}
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_column_width  6.0
+set sync_first_stage   *meta*
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+#                      layer  width  spacing  pitch  offset
+set rail_m1            {M1    0.018  -        0.54   0}
+set rail_m2            {M2    0.018  -        0.54   0}
+set strap_m5           {M5    0.12   0.072    5.4    0.300}
+set strap_m6           {M6    0.288  0.096    5.4    0.513}
+set strap_m7           {M7    0.544  0.544    10.8   1.0}
+set strap_m8           {M8    1.6    1.6      20.0   2.0}
+set strap_m9           {M9    1.6    1.6      20.0   2.0}
+set supply_pin_layer   M9
+
+# Via cut pitches that keep the V6 and V8 arrays legal
+set cut_pitch_m6_m7    0.078
+set cut_pitch_m8_m9    0.114
+
+# M8 and M9 have no resistance in the platform's estimates, so they get the
+# extraction rules' values for the grid analysis.
+#                      layer  resistance
+set upper_layer_rc     {M8    8.4e-3
+                        M9    8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set route_adjustment   0.25
+set place_density      0.60
+set placement_seed     1
