@@ -18,7 +18,20 @@ include flow/top.mk
 # Both levels
 # ----------------------------------------------------------------------------
 
-layout: part-place part-abstract part-image top-place top-image
+# The last stage that each level's flow reaches, for CI and the checks
+PART_LAST_DEF ?= $(PART_DIR)/4_place.def
+TOP_LAST_DEF  ?= $(TOP_DIR)/4_place.def
 
-.PHONY: layout part-floorplan part-scan part-pdn part-place part-abstract part-image part-early \
+part-layout: $(PART_LAST_DEF) part-abstract part-image
+top-layout:  $(TOP_LAST_DEF) top-image
+
+part-last-def:
+	@echo $(PART_LAST_DEF)
+
+top-last-def:
+	@echo $(TOP_LAST_DEF)
+
+layout: part-layout top-layout
+
+.PHONY: layout part-layout top-layout part-last-def top-last-def part-floorplan part-scan part-pdn part-place part-abstract part-image part-early \
         top-floorplan top-scan top-pdn top-place top-image top-early

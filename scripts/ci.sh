@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh: landing checks of both levels
+# ----------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+OUT=build/ci
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+failures=()
+
+# One step: its name, then the command. The output goes to a log of its own.
+step() {
+  local name=$1
+  shift
+  local log="$OUT/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# A sign-off run passes with SIGNOFF PASS, OPEN or PARTIAL (exit 0).
+signoff_step() {
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" -j "$THREADS" --out "$out" "$@"
+}
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+step lock         signoff lock
+step bench-part   signoff_step signoff/hge_part.toml $OUT/bench-part --only lock,design,bench,mutants
+step bench-top    signoff_step signoff/hge_top.toml  $OUT/bench-top  --only lock,design,bench,mutants
+step xcheck       make xcheck THREADS=$THREADS
+
+# ----------------------------------------------------------------------------
+# Synthesis, equivalence and layout at full size
+# ----------------------------------------------------------------------------
+
+step synth        make synth THREADS=$THREADS
+step equiv        make equiv THREADS=$THREADS
+step layout-part  make part-layout THREADS=$THREADS
+step layout-top   make top-layout THREADS=$THREADS
+
+# ----------------------------------------------------------------------------
+# Constraints, floorplan, scan and slack of the layouts
+# ----------------------------------------------------------------------------
+
+step early-part   signoff_step signoff/hge_part.toml $OUT/early-part --early "$(make -s part-last-def)"
+step early-top    signoff_step signoff/hge_top.toml  $OUT/early-top  --early "$(make -s top-last-def)"
+step floorplan    make check-floorplan-part check-floorplan-top THREADS=$THREADS
+step scan         make scan-sim-part scan-sim-top THREADS=$THREADS
+step layout-reports python3 scripts/layout_reports.py build/hge_part/pnr build/hge_top/pnr signoff/pending
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
