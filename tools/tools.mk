@@ -123,4 +123,10 @@ SEED      ?= 1
 sim:
 	$(SIM) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SEED)
 
-.PHONY: synth synth-part synth-top equiv equiv-part equiv-top sim
+# Every tool above must be installed; a missing one fails the build.
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+.PHONY: synth synth-part synth-top equiv equiv-part equiv-top sim tools-present
