@@ -68,3 +68,9 @@ build   = "python3 tests/faults/retie_scan_input.py build/hge_part/pnr/4_place.v
 command = "make -f scripts/checks.mk scan-sim-part"
 says    = "scan shift failed"
 needs   = ["build/hge_part/pnr/4_place.v"]
+
+[[fault]]
+name    = "negative_slack_unlisted"
+build   = "sed -i 's/^worst slack max .*/worst slack max -5.0/' build/hge_part/pnr/reports/*_timing.rpt"
+command = "python3 scripts/layout_reports.py build/hge_part/pnr signoff/pending"
+says    = "FAIL hge_part: setup slack -5.0"
