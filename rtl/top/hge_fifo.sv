@@ -20,6 +20,22 @@ module hge_fifo (
 );
 
   // ---------------------------------------------------------------------------
+  // partition ready
+  // ---------------------------------------------------------------------------
+
+  logic ready;
+
+  // A copy of part_ready beside the FIFO, so the wire from the spine centre
+  // ends at a register and not in the read and write control.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= part_ready;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // point requests
   // ---------------------------------------------------------------------------
 
@@ -27,11 +43,14 @@ module hge_fifo (
   logic [2:0] owed;
   logic       read;
 
+  // The partition raises its first pt_req in the cycle in which st_ready
+  // rises, before any copy of it reaches here, so requests are taken as they
+  // come. Only the reads below wait for ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_in <= 1'b0;
     end else begin
-      req_in <= pt_req && part_ready;
+      req_in <= pt_req;
     end
   end
 
@@ -53,15 +72,28 @@ module hge_fifo (
   logic             stage_tail;
   logic             drain;
   logic [8:0]       stored;
+  logic             stored_any;
+  logic [8:0]       total;
   logic [1:0]       stage_count_next;
-  logic [8:0]       total_next;
 
   // the macro has one port and a read wins it
-  assign read  = owed != 3'd0 && stored != 9'd0 && part_ready;
+  assign read  = owed != 3'd0 && stored_any && ready;
   assign drain = stage_count != 2'd0 && !read;
 
   assign stage_count_next = stage_count + {1'b0, push} - {1'b0, drain};
-  assign total_next       = stored + {7'd0, stage_count} + {8'd0, push} - {8'd0, read};
+
+  // Counts step by one, and both steps are formed ahead of the late read and
+  // push. They are kept, so that synthesis does not share one adder between
+  // them behind the select.
+  (* keep *) logic [8:0] total_up;
+  (* keep *) logic [8:0] total_down;
+  (* keep *) logic [8:0] stored_up;
+  (* keep *) logic [8:0] stored_down;
+
+  assign total_up    = total + 9'd1;
+  assign total_down  = total - 9'd1;
+  assign stored_up   = stored + 9'd1;
+  assign stored_down = stored - 9'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,8 +101,14 @@ module hge_fifo (
       stage_data  <= '0;
       stage_head  <= 1'b0;
       stage_tail  <= 1'b0;
+      total       <= '0;
     end else begin
       stage_count <= stage_count_next;
+      if (push && !read) begin
+        total <= total_up;
+      end else if (read && !push) begin
+        total <= total_down;
+      end
       if (push) begin
         stage_data[stage_tail] <= push_data;
         stage_tail             <= !stage_tail;
@@ -81,14 +119,30 @@ module hge_fifo (
     end
   end
 
-  // Ready covers one push in the next cycle even if every write is held back.
+  // A push arrives a cycle after the ready that admitted it, so ready covers
+  // that push and one more even if every write is held back. The outcome is
+  // worked out for each value of this cycle's push and read, because the push
+  // comes from the spine centre and the read is late, and they only select it.
+  logic [1:0][1:0] ready_after;
+  logic [1:0][1:0] empty_after;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 2; r++) begin
+        ready_after[p][r] = 3'(stage_count) + 3'(p) - 3'(r == 0 && stage_count != 2'd0) + 3'(push_ready) <= 3'd1
+                         && 10'(total) + 10'(p) - 10'(r) + 10'(push_ready) <= 10'd255;
+        empty_after[p][r] = 10'(total) + 10'(p) - 10'(r) == 10'd0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_ready <= 1'b0;
       empty      <= 1'b1;
     end else begin
-      push_ready <= stage_count_next <= 2'd1 && total_next <= 9'd255;
-      empty      <= stage_count_next == 2'd0 && (stored + {8'd0, drain} - {8'd0, read}) == 9'd0;
+      push_ready <= ready_after[push][read];
+      empty      <= empty_after[push][read];
     end
   end
 
@@ -106,17 +160,21 @@ module hge_fifo (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      stored    <= '0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      stored     <= '0;
+      stored_any <= 1'b0;
     end else begin
       if (drain) begin
-        write_ptr <= write_ptr + 8'd1;
+        write_ptr  <= write_ptr + 8'd1;
+        stored     <= stored_up;
+        stored_any <= 1'b1;
       end
       if (read) begin
-        read_ptr <= read_ptr + 8'd1;
+        read_ptr   <= read_ptr + 8'd1;
+        stored     <= stored_down;
+        stored_any <= stored != 9'd1;
       end
-      stored <= stored + {8'd0, drain} - {8'd0, read};
     end
   end
 

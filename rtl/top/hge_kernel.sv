@@ -170,15 +170,19 @@ module hge_kernel (
   // macro select and shared row register (cycle 1)
   // ---------------------------------------------------------------------------
 
-  logic       read_valid;
-  logic [1:0] read_macro;
-  logic [1:0] read_part;
-  logic       read_access;
-  logic       row_valid;
-  logic [1:0] row_part;
-  logic       row_access;
-  logic       row_clk;
+  localparam int SLICES = 8;
 
+  logic                   read_valid;
+  logic [SLICES-1:0][1:0] read_macro;
+  logic [1:0]             read_part;
+  logic                   read_access;
+  logic                   row_valid;
+  logic [1:0]             row_part;
+  logic                   row_access;
+  logic                   row_clk;
+
+  // The macro select has a copy for each 32-bit slice of the row, because
+  // one register cannot drive the 1,024 select inputs within the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid  <= 1'b0;
@@ -190,7 +194,7 @@ module hge_kernel (
       row_access  <= 1'b0;
     end else begin
       read_valid  <= mem_read;
-      read_macro  <= mem_macro;
+      read_macro  <= {SLICES{mem_macro}};
       read_part   <= mem_part;
       read_access <= mem_access;
       row_valid   <= read_valid;
@@ -210,7 +214,9 @@ module hge_kernel (
     if (!rst_n) begin
       row <= '0;
     end else begin
-      row <= mem_rdata[read_macro];
+      for (int s = 0; s < SLICES; s++) begin
+        row[32*s +: 32] <= mem_rdata[read_macro[s]][32*s +: 32];
+      end
     end
   end
 

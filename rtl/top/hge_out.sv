@@ -175,12 +175,15 @@ module hge_out (
   logic [5:0]                  fifo_head;
   logic [5:0]                  fifo_tail;
   logic [6:0]                  fifo_count;
+  logic                        head_valid;
+  logic [32:0]                 head_word;
+  logic                        head_pop;
   logic                        skid_valid;
-  logic [32:0]                 fifo_word;
 
-  // The pop looks only at the skid register, never at tready.
-  assign fifo_pop  = fifo_count != 7'd0 && !skid_valid;
-  assign fifo_word = fifo[fifo_head];
+  // The head register takes the oldest beat out of the array, so the array's
+  // read select ends at a register and not at the output port.
+  assign head_pop = head_valid && !skid_valid;
+  assign fifo_pop = fifo_count != 7'd0 && (!head_valid || head_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,21 +203,50 @@ module hge_out (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_word  <= '0;
+    end else begin
+      if (fifo_pop) begin
+        head_valid <= 1'b1;
+        head_word  <= fifo[fifo_head];
+      end else if (head_pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // output register and skid register
   // ---------------------------------------------------------------------------
 
-  logic [32:0] skid_word;
+  logic [32:0]            skid_word;
+  (* keep *) logic        next_valid;
+  (* keep *) logic [32:0] next_word;
+  (* keep *) logic        hold_valid;
+  (* keep *) logic [32:0] hold_word;
+  (* keep *) logic        hold_skid;
 
-  // The skid register takes every popped beat while it is empty, so tready
-  // reaches only the output register and the skid flag.
+  // The skid register takes every popped beat while it is empty, so the pop
+  // never waits for tready.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       skid_word <= '0;
     end else if (!skid_valid) begin
-      skid_word <= fifo_word;
+      skid_word <= head_word;
     end
   end
+
+  // Both outcomes of the handshake are formed from registers, and tready only
+  // selects between them, which keeps its path to the port flops one mux deep.
+  // The outcomes are kept, so that synthesis does not fold tvalid back into
+  // the select.
+  assign next_valid = skid_valid || head_valid;
+  assign next_word  = skid_valid ? skid_word : head_word;
+  assign hold_valid = m_axis_tvalid || next_valid;
+  assign hold_word  = m_axis_tvalid ? {m_axis_tlast, m_axis_tdata} : next_word;
+  assign hold_skid  = m_axis_tvalid && next_valid;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -222,12 +254,10 @@ module hge_out (
       m_axis_tdata  <= '0;
       m_axis_tlast  <= 1'b0;
       skid_valid    <= 1'b0;
-    end else if (!m_axis_tvalid || m_axis_tready) begin
-      m_axis_tvalid                <= skid_valid || fifo_pop;
-      {m_axis_tlast, m_axis_tdata} <= skid_valid ? skid_word : fifo_word;
-      skid_valid                   <= 1'b0;
-    end else if (fifo_pop) begin
-      skid_valid <= 1'b1;
+    end else begin
+      m_axis_tvalid                <= m_axis_tready ? next_valid : hold_valid;
+      {m_axis_tlast, m_axis_tdata} <= m_axis_tready ? next_word : hold_word;
+      skid_valid                   <= m_axis_tready ? 1'b0 : hold_skid;
     end
   end
 
@@ -248,7 +278,7 @@ module hge_out (
     if (!rst_n) begin
       empty <= 1'b1;
     end else begin
-      empty <= reserved == {1'b0, outstanding} && !m_axis_tvalid && !skid_valid;
+      empty <= reserved == {1'b0, outstanding} && !m_axis_tvalid && !skid_valid && !head_valid;
     end
   end
 

@@ -9,7 +9,7 @@ module hge_rst (
   input  logic       presetn,
   input  logic       test_mode,
   output logic       clk_port_rst_n,
-  output logic       clk_core_rst_n,
+  output logic [6:0] clk_core_rst_n,
   output logic       clk_cross_rst_n,
   output logic [3:0] part_rst_n,
   output logic       pclk_core_rst_n
@@ -24,7 +24,7 @@ module hge_rst (
 
   logic                   clk_sync_rst_n;
   logic [1:0]             clk_stage_rst_n;
-  logic                   clk_core_stage_rst_n;
+  logic [6:0]             clk_core_stage_rst_n;
   logic [3:0]             part_stage_rst_n;
   logic [CROSS_DELAY-1:0] cross_delay;
   logic                   cross_stage_rst_n;
@@ -48,12 +48,14 @@ module hge_rst (
     end
   end
 
+  // The core reset leaves from one register for each region of the spine,
+  // all loaded in the same cycle, so that no reset net spans the die.
   always_ff @(posedge clk) begin
     if (!clk_stage_rst_n[1]) begin
-      clk_core_stage_rst_n <= 1'b0;
+      clk_core_stage_rst_n <= '0;
       part_stage_rst_n     <= '0;
     end else begin
-      clk_core_stage_rst_n <= 1'b1;
+      clk_core_stage_rst_n <= '1;
       part_stage_rst_n     <= '1;
     end
   end
@@ -72,7 +74,7 @@ module hge_rst (
 
   // Port flops and commit gates take the synchronizer output, two cycles ahead of the core.
   assign clk_port_rst_n  = test_mode ? rst_n : clk_sync_rst_n;
-  assign clk_core_rst_n  = test_mode ? rst_n : clk_core_stage_rst_n;
+  assign clk_core_rst_n  = test_mode ? {7{rst_n}} : clk_core_stage_rst_n;
   assign clk_cross_rst_n = test_mode ? rst_n : cross_stage_rst_n;
   assign part_rst_n      = test_mode ? {4{rst_n}} : part_stage_rst_n;
 

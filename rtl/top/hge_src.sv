@@ -118,13 +118,21 @@ module hge_src (
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      push[p] = pop && target == p[1:0];
+  // The push leaves from a register, because each FIFO sits beside its
+  // partition, far from the spine centre.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push      <= '0;
+      push_data <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        push[p] <= pop && target == p[1:0];
+      end
+      if (pop) begin
+        push_data <= head_record;
+      end
     end
   end
-
-  assign push_data = head_record;
 
   // ---------------------------------------------------------------------------
   // ready and status
@@ -145,7 +153,7 @@ module hge_src (
     if (!rst_n) begin
       empty <= 1'b1;
     end else begin
-      empty <= !s_axis_tready && !in_valid && queue_count == 3'd0 && !tile_open;
+      empty <= !s_axis_tready && !in_valid && queue_count == 3'd0 && !tile_open && push == 4'd0;
     end
   end
 

@@ -43,8 +43,10 @@ module hge_top (
   // resets
   // ---------------------------------------------------------------------------
 
+  // core reset by region: 0 spine centre, 1 to 4 source FIFOs, 5 kernel
+  // store, 6 output path
   logic       port_rst_n;
-  logic       core_rst_n;
+  logic [6:0] core_rst_n;
   logic       cross_rst_n;
   logic [3:0] part_rst_n;
   logic       apb_rst_n;
@@ -113,7 +115,7 @@ module hge_top (
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[0]),
     .cross_rst_n (cross_rst_n),
     .cmd_valid   (cmd_valid),
     .cmd_write   (cmd_write),
@@ -140,7 +142,7 @@ module hge_top (
 
   hge_regs u_regs (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[0]),
     .reset_ahead_n (port_rst_n),
     .cmd_valid     (cmd_valid),
     .cmd_write     (cmd_write),
@@ -181,7 +183,7 @@ module hge_top (
   hge_src u_src (
     .clk           (clk),
     .port_rst_n    (port_rst_n),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[0]),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -197,7 +199,7 @@ module hge_top (
 
   hge_fifo u_fifo0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[1]),
     .part_ready (part_ready[0]),
     .push       (push[0]),
     .push_data  (push_data),
@@ -210,7 +212,7 @@ module hge_top (
 
   hge_fifo u_fifo1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[2]),
     .part_ready (part_ready[1]),
     .push       (push[1]),
     .push_data  (push_data),
@@ -223,7 +225,7 @@ module hge_top (
 
   hge_fifo u_fifo2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[3]),
     .part_ready (part_ready[2]),
     .push       (push[2]),
     .push_data  (push_data),
@@ -236,7 +238,7 @@ module hge_top (
 
   hge_fifo u_fifo3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[4]),
     .part_ready (part_ready[3]),
     .push       (push[3]),
     .push_data  (push_data),
@@ -253,7 +255,7 @@ module hge_top (
 
   hge_kernel u_kernel (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[5]),
     .reset_ahead_n (port_rst_n),
     .scan_en       (scan_en),
     .part_ready    (part_ready),
@@ -277,7 +279,7 @@ module hge_top (
   hge_out u_out (
     .clk           (clk),
     .port_rst_n    (port_rst_n),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[6]),
     .scan_en       (scan_en),
     .part_ready    (part_ready),
     .smp_credit    (smp_credit),
