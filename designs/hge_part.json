@@ -49,9 +49,10 @@
       "+test=splat_window_edges +verilator+rand+reset+2",
       "+test=overlap_order +seed=3 +verilator+rand+reset+2",
       "+test=overlap_order +seed=7 +row_delay=4 +verilator+rand+reset+2",
-      "+test=back_to_back +seed=2 +slot=3 +verilator+rand+reset+2",
+      "+test=back_to_back +seed=2 +slot=3 +turn_delay=16000 +verilator+rand+reset+2",
       "+test=back_to_back +seed=4 +credits=48 +sink=14 +verilator+rand+reset+2",
       "+test=reset_mid_splat +seed=5 +verilator+rand+reset+2",
+      "+test=reset_mid_pass +seed=6 +verilator+rand+reset+2",
       "+test=nyquist +verilator+rand+reset+2",
       "+test=workload +seed=1 +verilator+rand+reset+2"
     ]

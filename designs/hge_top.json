@@ -63,11 +63,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1 +verilator+rand+reset+2",
-      "+test=apb_reset_sweep +verilator+rand+reset+2",
+      "+test=apb_reset_sweep +access=write +verilator+rand+reset+2",
+      "+test=apb_reset_sweep +access=read +verilator+rand+reset+2",
       "+test=presetn_sweep +verilator+rand+reset+2",
       "+test=reset_streams +seed=4 +verilator+rand+reset+2",
       "+test=table_write_running +seed=2 +verilator+rand+reset+2",
       "+test=kernel_word_rmw +seed=3 +verilator+rand+reset+2",
+      "+test=frame_registers +seed=7 +pclk_ns=9.996 +verilator+rand+reset+2",
       "+test=slow_sink +seed=5 +verilator+rand+reset+2"
     ]
   },
@@ -77,7 +79,8 @@
     "fakeram_256x64",
     "fakeram7_256x256",
     "fakeregfile_128x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "hge_part"
   ],
   "platform": "asap7",
   "flow": {

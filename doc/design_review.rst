@@ -9,10 +9,12 @@ The plan was reviewed before design work by working concrete cases through it,
 in ordinary operation, in limits, errors and mode changes, and against its
 budgets. Each fault that could be shown with a failing case was fixed in the
 plan, or kept with a written reason. Cases R1 to R14 come from that review.
-Cases L1 to L4 were found after it and are treated the same way. The last
+Cases L1 to L9 were found after it, by a second reading of the plan and while
+the specification and the design were written, and are treated the same way. The last
 column names the testbench test (in ``tb_part`` or ``tb_top``) or the run that
-covers each case. These tests and runs are planned. Where one has not yet run
-it has no result, and results are recorded in runs/ as they come.
+covers each case. Every named testbench test has run and passes against the
+reference model; the runs of the last column are recorded in runs/ as they
+come, and a case whose run has not been made has no result yet.
 
 The findings and their fixes are given in the following table.
 
@@ -144,4 +146,33 @@ The findings and their fixes are given in the following table.
 |      | words, and a write acknowledged      |          |                                      |                            |
 |      | before the row was stored could be   |          |                                      |                            |
 |      | lost.                                |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| L5   | With at most 64 output credits a     | High     | The top allows 192 credits and       | tb_part ``workload``,      |
+|      | partition could keep only one final- |          | buffers 64 beats, and a row claims   | tb_top ``workload``        |
+|      | pass row in the 130-cycle FFT, so a  |          | its 48 credits when it starts, so    |                            |
+|      | row took about 196 cycles and the    |          | four rows can be in flight.          |                            |
+|      | final pass about 9,300 instead of    |          |                                      |                            |
+|      | 3,072.                               |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| L6   | The CORDIC iterations alone give     | Low      | Zero input gives phase 0 as a stated | tb_part ``back_to_back``,  |
+|      | phase 71 for the sample 0 + j0,      |          | special case, in the design and the  | tb_top                     |
+|      | while an empty tile must give phase  |          | model.                               | ``table_write_running``    |
+|      | 0.                                   |          |                                      | (empty tiles)              |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| L7   | The final pass, which reads row 8    | High     | The final pass waits for the write   | tb_part ``back_to_back``,  |
+|      | first, could start once sample (0,   |          | of (63, 8).                          | ``workload``               |
+|      | 63) of the inverse column pass was   |          |                                      |                            |
+|      | written and read stale samples of    |          |                                      |                            |
+|      | columns not yet written.             |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| L8   | A request toggle reset by            | Medium   | The crossing is a four-phase         | tb_top ``presetn_sweep``   |
+|      | ``presetn`` looked like a new        |          | handshake, and the ``clk`` side arms |                            |
+|      | request to the ``clk`` side, which   |          | itself by seeing the request low.    |                            |
+|      | would carry out an access twice.     |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| L9   | A record on its way to a partition   | Medium   | Records in flight count as busy, and | tb_top                     |
+|      | before ``st_busy`` rose let ``IDLE`` |          | ``IDLE`` also needs equal tile       | ``table_write_running``    |
+|      | read high, so a kernel write could   |          | counts in and out.                   |                            |
+|      | reach the store while a tile was     |          |                                      |                            |
+|      | starting.                            |          |                                      |                            |
 +------+--------------------------------------+----------+--------------------------------------+----------------------------+

@@ -453,9 +453,14 @@ The ``clk`` side's reset state is synchronized into ``pclk``. An APB access
 that the ``clk`` side has not carried out before its reset completes with
 ``pslverr`` and is never carried out later. An access that the ``clk`` side
 carried out before its reset completes without ``pslverr`` and keeps its
-effect, so the response always tells whether the access was taken. To make
+effect, so the response of a write always tells whether it was taken. To make
 this hold, the APB side waits 4 ``pclk`` cycles after it sees the ``clk`` side in
-reset for an acknowledge that may still be crossing. The outcome depends on
+reset for an acknowledge that may still be crossing. A read has no effect, and
+it completes without ``pslverr`` only when its data is known to be valid: a
+read that the APB side sees the ``clk`` side in reset for, before its
+acknowledge or in the 3 ``pclk`` cycles after it, completes with ``pslverr``
+even if the ``clk`` side carried it out, because the reset of the crossing may
+have cleared the read data before the APB side sampled it. The outcome depends on
 the cycle of the transfer in which ``rst_n`` falls, as given in the following
 table.
 
@@ -474,8 +479,9 @@ table.
 +--------------------------------+--------------------------------+--------------------------------+
 | After the ``clk`` side has     | ``pready`` high when the       | Taken. A kernel or table write |
 | carried out the access and     | acknowledge crosses, with      | stays written (a kernel row    |
-| before ``pready``              | ``pslverr`` low (unless the    | whole, never in part). A       |
-|                                | access is refused)             | register write is then         |
+| before ``pready``              | ``pslverr`` low for a write    | whole, never in part). A       |
+|                                | (unless refused), and for a    | register write is then         |
+|                                | read as the rule above states  |                                |
 |                                |                                | overridden by the register's   |
 |                                |                                | reset value                    |
 +--------------------------------+--------------------------------+--------------------------------+

@@ -20,6 +20,7 @@ module tb_part;
   int          credit_limit;
   int          sink_limit;
   int          reset_cycles;
+  int          turn_delay;
 
   logic        clk;
   logic        rst_n;
@@ -32,6 +33,7 @@ module tb_part;
     row_delay    = 0;
     credit_limit = 192;
     sink_limit   = 5;
+    turn_delay   = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -39,6 +41,7 @@ module tb_part;
     void'($value$plusargs("row_delay=%d", row_delay));
     void'($value$plusargs("credits=%d", credit_limit));
     void'($value$plusargs("sink=%d", sink_limit));
+    void'($value$plusargs("turn_delay=%d", turn_delay));
 
     // 40 ns at the pins, seen as this many clk edges after synchronization
     reset_cycles = int'($floor(40.0 / period_ns));
@@ -156,6 +159,7 @@ module tb_part;
   int           reset_low_cycles;
   int           ready_wait;
   bit           ready_seen;
+  bit           busy_before;
 
   function automatic logic [31:0] random_word();
     random_state = random_state ^ (random_state << 13);
@@ -215,6 +219,7 @@ module tb_part;
     reset_low_cycles   = 0;
     ready_wait         = 0;
     ready_seen         = 1'b0;
+    busy_before        = 1'b0;
   end
 
   // ==========================================================================
@@ -393,7 +398,7 @@ module tb_part;
       if (smp_credit) begin
         held = held + 1;
       end
-      if (credits_enabled && held + fill + 1 <= credit_capacity && ready_seen
+      if (credits_enabled && held + fill + 1 <= credit_capacity && ready_seen && turn_open()
           && !(credits_per_tile && credits_granted == TILE_SAMPLES)) begin
         smp_credit <= 1'b1;
         credits_granted++;
@@ -416,6 +421,18 @@ module tb_part;
       buffer_fill  <= fill;
     end
   end
+
+  // With +turn_delay=N the credits of a tile start N cycles after its first
+  // record, as when the top serves earlier tiles of other partitions first.
+  function automatic bit turn_open();
+    if (turn_delay == 0) begin
+      return 1'b1;
+    end
+    if (first_record_cycle.size() <= tiles_done) begin
+      return 1'b0;
+    end
+    return int'(cycle) >= first_record_cycle[tiles_done] + turn_delay;
+  endfunction
 
   task automatic check_sample();
     int position;
@@ -456,6 +473,7 @@ module tb_part;
       reset_low_cycles <= reset_low_cycles + 1;
       ready_wait       <= 0;
       ready_seen       <= 1'b0;
+      busy_before      <= 1'b0;
       if (reset_low_cycles >= 3) begin
         if (st_ready !== 1'b0 || st_busy !== 1'b0 || st_done !== 1'b0) begin
           fail($sformatf("status not cleared in reset: ready %b busy %b done %b", st_ready, st_busy, st_done));
@@ -502,6 +520,12 @@ module tb_part;
       if ((st_done === 1'b1) != (last_sample_cycle == int'(cycle) - 1)) begin
         fail($sformatf("st_done %b, last sample at cycle %0d", st_done, last_sample_cycle));
       end
+
+      // once risen for a tile, st_busy falls only in the cycle after smp_last
+      if (busy_before && st_busy === 1'b0 && last_sample_cycle != int'(cycle) - 1) begin
+        fail("st_busy fell while its tile was still in the partition");
+      end
+      busy_before <= (st_busy === 1'b1);
 
       check_busy();
     end
@@ -820,6 +844,41 @@ module tb_part;
     wait_drained(1);
   endtask
 
+  // The reset comes while the FFT streams a line of one of the first three
+  // passes, so every pipeline stage holds valid samples.
+  task automatic test_reset_mid_pass();
+    logic [28:0] records [$];
+    random_kernel(22, -128, 127);
+    random_kernel(23, -128, 127);
+    start(1'b0);
+
+    for (int n = 0; n < 10; n++) begin
+      records.push_back(make_record(random_range(-16, 79), random_range(-16, 79), 22,
+                                    random_range(1, 255), 1'b0));
+    end
+    add_tile(records);
+    while (records_sent < 10) begin
+      @(posedge clk);
+    end
+    repeat (random_range(1500, 12000)) @(posedge clk);
+    if (samples_received != 0) begin
+      fail("samples before the final pass");
+    end
+    credits_enabled = 1'b0;
+    reset_for(reset_cycles);
+    clear_stream();
+
+    wait_ready();
+    credits_enabled = 1'b1;
+    records.delete();
+    for (int n = 0; n < 12; n++) begin
+      records.push_back(make_record(random_range(-16, 79), random_range(-16, 79), 23,
+                                    random_range(1, 255), 1'b0));
+    end
+    add_tile(records);
+    wait_drained(1);
+  endtask
+
   // Only points whose kernel is cut by the tile edge carry energy at
   // kx = 32 or ky = 32, so the grid reaches both edges. Its amplitudes slope
   // because a symmetric grid cancels that energy again.
@@ -936,6 +995,11 @@ module tb_part;
     if (sink_limit > 5 || credit_limit < 192) begin
       watchdog_extra = 4 * 48 * (12 * sink_limit + 200);
     end
+    if (turn_delay < 0 || turn_delay > 40000) begin
+      fail($sformatf("turn_delay %0d outside 0 to 40000", turn_delay));
+      turn_delay = 0;
+    end
+    watchdog_extra += turn_delay;
     $display("tb_part: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
@@ -944,6 +1008,7 @@ module tb_part;
       "overlap_order":      begin watchdog_cycles = 60000;  test_overlap_order();      end
       "back_to_back":       begin watchdog_cycles = 100000; test_back_to_back();       end
       "reset_mid_splat":    begin watchdog_cycles = 40000;  test_reset_mid_splat();    end
+      "reset_mid_pass":     begin watchdog_cycles = 50000;  test_reset_mid_pass();     end
       "nyquist":            begin watchdog_cycles = 40000;  test_nyquist();            end
       "workload":           begin watchdog_cycles = 130000; test_workload();           end
       default:              fail($sformatf("unknown test %s", test_name));

@@ -12,7 +12,6 @@ module tb_top;
   // Clocks and run options
   // ==========================================================================
 
-  localparam real PCLK_NS     = 10.0;
   localparam real RESET_NS    = 40.0;
   localparam int  APB_LIMIT   = 32;
   localparam int  TILE_BUDGET = 8454;
@@ -26,6 +25,7 @@ module tb_top;
   localparam logic [15:0] TABLE_BASE  = 16'h8000;
 
   real    period_ns;
+  real    pclk_ns;
   string  test_name;
   int     seed;
 
@@ -48,11 +48,15 @@ module tb_top;
     end
   end
 
+  // +pclk_ns=9.996 locks pclk to 14 clk periods, so that a test can place a
+  // record at a fixed clk cycle of an APB access
   initial begin
+    pclk_ns = 10.0;
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
     pclk = 1'b0;
     #3.1;
     forever begin
-      #(PCLK_NS / 2.0);
+      #(pclk_ns / 2.0);
       pclk = ~pclk;
     end
   end
@@ -122,7 +126,10 @@ module tb_top;
   logic [63:0]  source_queue [$];
   bit           source_enable;
   int           source_gap;
+  int           source_limit;
   int           records_accepted;
+  realtime      eot_times [$];
+  realtime      tlast_times [$];
 
   logic [31:0]  expected_beats [$];
   int           sink_period;
@@ -173,6 +180,7 @@ module tb_top;
     apb_pwdata       = '0;
     source_enable    = 1'b0;
     source_gap       = 0;
+    source_limit     = -1;
     records_accepted = 0;
     sink_period      = 5;
     sink_burst       = 0;
@@ -245,6 +253,9 @@ module tb_top;
     if (taken) begin
       void'(source_queue.pop_front());
       records_accepted++;
+      if (s_axis_tdata[28] === 1'b1) begin
+        eot_times.push_back($realtime);
+      end
     end
 
     // a record once offered stays until it is taken, unless the source is
@@ -252,7 +263,8 @@ module tb_top;
     if (!source_enable) begin
       s_axis_tvalid <= 1'b0;
     end else if (s_axis_tvalid !== 1'b1 || taken) begin
-      if (source_queue.size() > 0 && (source_gap == 0 || random_range(0, 99) >= source_gap)) begin
+      if (source_queue.size() > 0 && (source_limit < 0 || records_accepted < source_limit)
+          && (source_gap == 0 || random_range(0, 99) >= source_gap)) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tdata  <= source_queue[0];
       end else begin
@@ -268,7 +280,10 @@ module tb_top;
   always @(posedge clk) begin
     bit ready;
 
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+    // Beats count only out of reset. One taken in the first edges of a
+    // reset belongs to a tile that the reset abandons, and at power-up the
+    // port is unknown until the reset has acted.
+    if (rst_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       check_beat();
     end
 
@@ -327,6 +342,7 @@ module tb_top;
     if (position == TILE_BEATS - 1) begin
       tiles_received++;
       tlast_cycles.push_back(int'(cycle));
+      tlast_times.push_back($realtime);
     end
     beat_index++;
     beats_received++;
@@ -343,6 +359,7 @@ module tb_top;
     logic [31:0] rdata;
     int          setup_edge;
     int          ready_edge;
+    realtime     setup_time;
   } apb_result_t;
 
   // Inputs change 1 ns after the pclk edge, as from a register, so that no
@@ -366,6 +383,7 @@ module tb_top;
       @(posedge pclk);
     end
     result.setup_edge = int'(pcycle);
+    result.setup_time = $realtime;
     if (write && address == CTRL && data[0] == 1'b1) begin
       run_low = 1'b0;
     end
@@ -540,6 +558,51 @@ module tb_top;
   endtask
 
   // ==========================================================================
+  // Counters read while they count
+  // ==========================================================================
+
+  // A counter read returns a value that the counter held during the access,
+  // so at least the events up to 8 clk cycles before the setup edge and at
+  // most those up to the completion edge.
+  task automatic check_counter(input bit outgoing, inout logic [31:0] previous);
+    apb_result_t result;
+    realtime     early_limit;
+    realtime     late_limit;
+    int          low;
+    int          high;
+    apb_access(1'b0, outgoing ? TILES_OUT : TILES_IN, 32'h0, APB_LIMIT, result);
+    if (!result.done || result.slverr) begin
+      fail($sformatf("%s read while counting: done %0d slverr %0d", outgoing ? "TILES_OUT" : "TILES_IN",
+                     result.done, result.slverr));
+      return;
+    end
+    early_limit = result.setup_time - 8.0 * period_ns;
+    late_limit  = result.setup_time + real'(result.ready_edge - result.setup_edge) * pclk_ns;
+    low  = 0;
+    high = 0;
+    if (outgoing) begin
+      foreach (tlast_times[i]) begin
+        low  += (tlast_times[i] <= early_limit) ? 1 : 0;
+        high += (tlast_times[i] <= late_limit) ? 1 : 0;
+      end
+    end else begin
+      foreach (eot_times[i]) begin
+        low  += (eot_times[i] <= early_limit) ? 1 : 0;
+        high += (eot_times[i] <= late_limit) ? 1 : 0;
+      end
+    end
+    if (result.rdata < 32'(low) || result.rdata > 32'(high)) begin
+      fail($sformatf("%s read %0d, counted %0d to %0d during the access", outgoing ? "TILES_OUT" : "TILES_IN",
+                     result.rdata, low, high));
+    end
+    if (result.rdata < previous) begin
+      fail($sformatf("%s went back from %0d to %0d", outgoing ? "TILES_OUT" : "TILES_IN", previous,
+                     result.rdata));
+    end
+    previous = result.rdata;
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -579,14 +642,42 @@ module tb_top;
     interval = (tlast_cycles[first + tiles - 1] - tlast_cycles[first + 3]) / (tiles - 4);
   endtask
 
+  // shared with the counter reader, which runs beside the stream
+  bit reading;
+  bit reader_done;
+  int reads;
+
   task automatic test_workload();
-    int bin_list [$];
-    int interval;
-    bin_list = {4, 9, 13};
+    int          bin_list [$];
+    int          interval;
+    // bins from three of the four kernel macros
+    bin_list = {4, 41, 61};
     start(bin_list);
     set_run(1'b1);
     source_enable = 1'b1;
+
+    // both counters are read throughout the stream
+    reading     = 1'b1;
+    reader_done = 1'b0;
+    reads       = 0;
+    fork
+      begin
+        logic [31:0] seen_in;
+        logic [31:0] seen_out;
+        seen_in  = '0;
+        seen_out = '0;
+        while (reading) begin
+          check_counter(1'b0, seen_in);
+          check_counter(1'b1, seen_out);
+          reads++;
+        end
+        reader_done = 1'b1;
+      end
+    join_none
     stream_tiles(12, 270, bin_list, interval);
+    reading = 1'b0;
+    wait (reader_done);
+    $display("%0d counter read pairs during the stream", reads);
     $display("FIGURE tile_interval_cycles %0d", interval);
     $display("FIGURE points_per_tile 270");
 
@@ -601,7 +692,7 @@ module tb_top;
   task automatic test_slow_sink();
     int bin_list [$];
     int interval;
-    bin_list = {5, 8};
+    bin_list = {37, 56};
     start(bin_list);
     set_run(1'b1);
     source_enable = 1'b1;
@@ -642,6 +733,8 @@ module tb_top;
     $display("kernel %s completes %0d pclk edges after its setup edge", write ? "write" : "read", normal_latest);
   endtask
 
+  realtime reset_fall_time;
+
   task automatic pulse_reset_at(input int edge_index, input real offset_ns, input bit apb_side);
     while (int'(pcycle) < edge_index) begin
       @(posedge pclk);
@@ -652,6 +745,7 @@ module tb_top;
       #(RESET_NS);
       presetn = 1'b1;
     end else begin
+      reset_fall_time = $realtime;
       rst_n = 1'b0;
       #(RESET_NS);
       rst_n = 1'b1;
@@ -698,23 +792,42 @@ module tb_top;
     int          offset;
     real         phase;
     bit          taken;
+    bit          early;
+    bit          carried;
+    bit          fine;
+    real         rise_cycles;
+    string       access_kind;
 
     bin_list = {6, 7};
     start(bin_list);
     row  = 6 * 16 + 5;
     word = 3;
 
+    // +access=write or +access=read sweeps one kind only
+    access_kind = "both";
+    void'($value$plusargs("access=%s", access_kind));
+    if (access_kind != "both" && access_kind != "write" && access_kind != "read") begin
+      fail($sformatf("unknown access kind %s", access_kind));
+    end
+
     for (int kind = 0; kind < 2; kind++) begin
+      if ((kind == 0 && access_kind == "read") || (kind == 1 && access_kind == "write")) begin
+        continue;
+      end
       measure_access(kind == 0, row, word);
       for (offset = -4; offset <= normal_latest + 1; offset++) begin
         // falls early, midway and late in the pclk cycle
-        for (int late = 0; late < 3; late++) begin
+        // A write caught in its first access cycle is swept in 0.25 ns steps,
+        // because the clk side carries it out, or holds it back just before
+        // its reset, somewhere in that cycle.
+        fine = (kind == 0 && offset == 1);
+        for (int late = 0; late < (fine ? 38 : 3); late++) begin
           int setup_edge;
           for (int w = 0; w < 8; w++) begin
             old_words[w] = kernel_rows[row][32 * w +: 32];
           end
           value      = random_word();
-          phase      = 0.9 + 3.2 * real'(late) + 0.3 * real'((offset + 4) % 4);
+          phase      = fine ? 0.5 + 0.25 * real'(late) : 0.9 + 3.2 * real'(late) + 0.3 * real'((offset + 4) % 4);
           setup_edge = int'(pcycle) + 6;
           fork
             pulse_reset_at(setup_edge + offset, phase, 1'b0);
@@ -740,9 +853,18 @@ module tb_top;
             fail($sformatf("rst_n at offset %0d: word holds %h, neither old nor new", offset, new_words[word]));
           end
 
-          $display("rst_n %s offset %0d + %0.1f ns: done %0d slverr %0d ready edge %0d taken %0d",
+          // Outcome by the moment rst_n falls. The interface's rst_n table gives
+          // a response at most 10 pclk cycles after the fall for an access not
+          // carried out, and pready at the acknowledge for one carried out. The
+          // clk side carries out a read of the row no later than a write of it,
+          // so from offset 2 on both have been carried out.
+          early       = (result.setup_time - reset_fall_time) >= 3.0 * pclk_ns;
+          carried     = (offset >= 2);
+          rise_cycles = (result.setup_time + real'(result.ready_edge - setup_edge - 1) * pclk_ns - reset_fall_time)
+                        / pclk_ns;
+          $display("rst_n %s offset %0d + %0.1f ns: done %0d slverr %0d ready edge %0d (%0.2f cycles after the fall) taken %0d",
                    kind == 0 ? "write" : "read", offset, phase, result.done, result.slverr,
-                   result.ready_edge - setup_edge, taken);
+                   result.ready_edge - setup_edge, rise_cycles, taken);
           if (!result.done) begin
             fail($sformatf("rst_n at offset %0d: access never completed", offset));
           end
@@ -750,10 +872,13 @@ module tb_top;
             if (!result.slverr && !taken) begin
               fail($sformatf("rst_n at offset %0d: OKAY but the write was lost", offset));
             end
+            if (result.slverr && taken) begin
+              fail($sformatf("rst_n at offset %0d: pslverr but the write was taken", offset));
+            end
             if (offset <= 0 && taken) begin
               fail($sformatf("rst_n at offset %0d, before the access: write took effect", offset));
             end
-            if (offset >= 2 && !taken) begin
+            if (carried && !taken) begin
               fail($sformatf("rst_n at offset %0d, after the access was carried out: write lost", offset));
             end
             if (taken) begin
@@ -763,19 +888,25 @@ module tb_top;
             if (result.done && !result.slverr && result.rdata !== old_words[word]) begin
               fail($sformatf("rst_n at offset %0d: read gave %h, not %h", offset, result.rdata, old_words[word]));
             end
+            if (result.done && carried && result.slverr) begin
+              fail($sformatf("rst_n at offset %0d, after the read was carried out: pslverr", offset));
+            end
           end
           if (offset <= 0 && !result.slverr) begin
             fail($sformatf("rst_n at offset %0d: OKAY for an access the reset caught", offset));
           end
-          if (offset <= -3 && result.ready_edge != setup_edge + 2) begin
+          if (early && result.ready_edge != setup_edge + 2) begin
             fail($sformatf("rst_n at offset %0d: response %0d edges after setup, not in the first access cycle",
                            offset, result.ready_edge - setup_edge));
           end
           if (offset >= normal_latest - 1 && result.slverr) begin
             fail($sformatf("rst_n at offset %0d, in the pready cycle: pslverr", offset));
           end
-          if (result.done && result.ready_edge > setup_edge + offset + 6 && result.ready_edge > setup_edge + normal_latest) begin
-            fail($sformatf("rst_n at offset %0d: response only %0d edges after setup", offset,
+          if (result.done && result.slverr && !early && rise_cycles > 10.0) begin
+            fail($sformatf("rst_n at offset %0d: pslverr %0.2f pclk cycles after rst_n fell", offset, rise_cycles));
+          end
+          if (result.done && !result.slverr && result.ready_edge > setup_edge + 1 + (kind == 0 ? 5 : 8)) begin
+            fail($sformatf("rst_n at offset %0d: OKAY only %0d edges after setup", offset,
                            result.ready_edge - setup_edge));
           end
         end
@@ -783,7 +914,7 @@ module tb_top;
     end
 
     // both resets together in the first access cycle of a kernel write
-    begin
+    if (access_kind != "read") begin
       int setup_edge;
       for (int w = 0; w < 8; w++) begin
         old_words[w] = kernel_rows[row][32 * w +: 32];
@@ -805,6 +936,9 @@ module tb_top;
                new_words[word], old_words[word], value);
       if (result.done && !result.slverr && new_words[word] !== value) begin
         fail("both resets: OKAY but the write was lost");
+      end
+      if (result.done && result.slverr && new_words[word] === value && value !== old_words[word]) begin
+        fail("both resets: pslverr but the write was taken");
       end
       for (int w = 0; w < 8; w++) begin
         if (new_words[w] !== old_words[w] && !(w == word && new_words[w] === value)) begin
@@ -962,7 +1096,25 @@ module tb_top;
       fail("s_axis_tready high in the first cycle after rst_n");
     end
 
-    // RUN is back to 0, and the first accesses may still see the reset
+    // RUN is back to 0, and the first accesses may still see the reset. The
+    // first table write that gets through waits for the partitions' clear.
+    begin
+      int          entry;
+      logic [31:0] factor;
+      apb_result_t result;
+      entry  = random_range(0, 1023);
+      factor = phase_factor(1.7, 0.8);
+      for (int tries = 0; tries < 8; tries++) begin
+        apb_access(1'b1, TABLE_BASE + 16'(4 * entry), factor, APB_LIMIT, result);
+        if (result.done && !result.slverr) begin
+          tf_table[entry] = factor;
+          break;
+        end
+      end
+      if (!result.done || result.slverr) begin
+        fail("table write refused after rst_n");
+      end
+    end
     for (int tries = 0; tries < 8; tries++) begin
       apb_result_t result;
       apb_access(1'b1, CTRL, 32'h1, APB_LIMIT, result);
@@ -1068,7 +1220,7 @@ module tb_top;
     int          row;
     logic [31:0] value;
     logic [63:0] records [$];
-    bin_list = {30, 31};
+    bin_list = {30, 47};
     start(bin_list);
 
     // rewrite single words and read back whole rows
@@ -1118,6 +1270,178 @@ module tb_top;
   endtask
 
   // ==========================================================================
+  // Test: RECORD_ERROR and counters
+  // ==========================================================================
+
+  // Resets the clk side alone and sets RUN again once the reset has crossed.
+  task automatic restart_engine();
+    apb_result_t result;
+    source_enable = 1'b0;
+    source_limit  = -1;
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    source_queue.delete();
+    expected_beats.delete();
+    eot_times.delete();
+    tlast_times.delete();
+    beat_index     = 0;
+    tiles_received = 0;
+    for (int tries = 0; tries < 8; tries++) begin
+      apb_access(1'b1, CTRL, 32'h1, APB_LIMIT, result);
+      if (result.done && !result.slverr) begin
+        break;
+      end
+    end
+    if (!result.done || result.slverr) begin
+      fail("CTRL write refused after rst_n");
+    end
+    for (int n = 0; n < 400 && s_axis_tready !== 1'b1; n++) begin
+      @(posedge clk);
+    end
+    if (s_axis_tready !== 1'b1) begin
+      fail("s_axis_tready low after the restart");
+    end
+  endtask
+
+  // One record with a reserved bit and eot is accepted a given number of clk
+  // edges after the pclk edge before an APB access, which is a TILES_IN read
+  // or an ERROR_CLEAR write. pclk is locked to 14 clk periods, so both kinds
+  // see the same clk cycles. Gives the value read, or RECORD_ERROR after the
+  // clear.
+  task automatic set_clear_trial(input bit clear_kind, input int delay, output bit outcome);
+    apb_result_t result;
+    logic [31:0] status;
+    int          accepted;
+    restart_engine();
+    accepted = records_accepted;
+    source_queue.push_back(make_record(20, 20, 14, 0, 1'b1) | (64'h1 << 40));
+    @(posedge pclk);
+    fork
+      apb_access(clear_kind, clear_kind ? ERROR_CLEAR : TILES_IN, 32'h100, APB_LIMIT, result);
+      begin
+        repeat (delay) @(posedge clk);
+        source_enable = 1'b1;
+      end
+    join
+    if (!result.done || result.slverr) begin
+      fail($sformatf("%s in the set and clear sweep: done %0d slverr %0d", clear_kind ? "ERROR_CLEAR" : "TILES_IN",
+                     result.done, result.slverr));
+    end
+    while (records_accepted == accepted) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    apb_read(STATUS, status);
+    if (clear_kind) begin
+      outcome = status[8];
+    end else begin
+      outcome = result.rdata[0];
+      if (status[8] !== 1'b1 || result.rdata > 32'h1) begin
+        fail($sformatf("TILES_IN %0d and STATUS %h after one eot record with a reserved bit", result.rdata, status));
+      end
+    end
+  endtask
+
+  task automatic test_frame_registers();
+    int          bin_list [$];
+    logic [63:0] records [$];
+    logic [31:0] seen_in;
+    int          base;
+    int          boundary;
+    bit          outcome;
+    bin_list = {14, 15};
+    start(bin_list);
+    set_run(1'b1);
+    source_enable = 1'b1;
+
+    // each reserved bit alone sets RECORD_ERROR, and the record is used as is
+    for (int b = 29; b < 64; b++) begin
+      records.push_back(make_record(random_range(-16, 79), random_range(-16, 79), bin_list[b % 2],
+                                    random_range(0, 255), 1'b0) | (64'h1 << b));
+    end
+    records.push_back(make_record(random_range(0, 63), random_range(0, 63), 14, random_range(0, 255), 1'b1));
+    base = records_accepted;
+    add_tile(records);
+    for (int b = 29; b < 64; b++) begin
+      source_limit = base + b - 28;
+      while (records_accepted < source_limit) begin
+        @(posedge clk);
+      end
+      repeat (8) @(posedge clk);
+      apb_check(STATUS, 32'h100, 32'h100, $sformatf("RECORD_ERROR after reserved bit %0d", b));
+      apb_write(ERROR_CLEAR, 32'hFFFFFEFF);
+      apb_check(STATUS, 32'h100, 32'h100, "RECORD_ERROR after writing 0 to bit 8");
+      apb_write(ERROR_CLEAR, 32'h100);
+      apb_check(STATUS, 32'h100, 32'h000, $sformatf("RECORD_ERROR cleared after reserved bit %0d", b));
+    end
+    source_limit = -1;
+    wait_tiles(1);
+    apb_check(STATUS, 32'h100, 32'h000, "RECORD_ERROR after a tile of clean records");
+    apb_check(TILES_IN, 32'hFFFFFFFF, 32'h1, "TILES_IN after the reserved-bit tile");
+    apb_check(TILES_OUT, 32'hFFFFFFFF, 32'h1, "TILES_OUT after the reserved-bit tile");
+
+    // set against clear: the read finds the boundary cycle from which a
+    // record is too late for the access, and from that cycle on a clear
+    // must leave RECORD_ERROR set, the same cycle included
+    if (pclk_ns < 14.0 * period_ns - 0.001 || pclk_ns > 14.0 * period_ns + 0.001) begin
+      fail($sformatf("set and clear sweep needs pclk locked to 14 clk periods, not %0.3f ns", pclk_ns));
+    end else begin
+      boundary = -1;
+      for (int delay = 0; delay <= 80 && boundary < 0; delay += 4) begin
+        set_clear_trial(1'b0, delay, outcome);
+        if (!outcome) begin
+          boundary = delay;
+        end
+      end
+      if (boundary <= 0) begin
+        fail($sformatf("TILES_IN read found no boundary (%0d)", boundary));
+      end else begin
+        for (int delay = boundary - 3; delay < boundary; delay++) begin
+          set_clear_trial(1'b0, delay, outcome);
+          if (!outcome) begin
+            boundary = delay;
+            break;
+          end
+        end
+        $display("a record %0d clk edges after the edge before setup misses the access", boundary);
+        for (int delay = boundary - 2; delay <= boundary + 1; delay++) begin
+          set_clear_trial(1'b1, delay, outcome);
+          $display("record at %0d: RECORD_ERROR %0d after the clear", delay, outcome);
+          if (outcome !== (delay >= boundary)) begin
+            fail($sformatf("record at %0d against the clear at %0d: RECORD_ERROR %0d", delay, boundary, outcome));
+          end
+        end
+      end
+    end
+
+    // TILES_IN read while eot records arrive about one in 20 cycles
+    restart_engine();
+    for (int n = 0; n < 700; n++) begin
+      source_queue.push_back(make_record(random_range(0, 63), random_range(0, 63), 14, 0, 1'b1));
+    end
+    source_gap    = 95;
+    source_enable = 1'b1;
+    seen_in       = '0;
+    for (int n = 0; n < 40; n++) begin
+      check_counter(1'b0, seen_in);
+    end
+    $display("TILES_IN %0d after 40 reads, %0d eot records taken", seen_in, eot_times.size());
+    if (seen_in < 32'd100) begin
+      fail("TILES_IN barely counted during the reads");
+    end
+    source_gap = 0;
+    restart_engine();
+    apb_check(TILES_IN, 32'hFFFFFFFF, 32'h0, "TILES_IN after rst_n");
+    apb_check(STATUS, 32'h100, 32'h000, "RECORD_ERROR after rst_n");
+    source_enable = 1'b0;
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1154,6 +1478,10 @@ module tb_top;
       "kernel_word_rmw": begin
         watchdog_cycles = 80000;
         test_kernel_word_rmw();
+      end
+      "frame_registers": begin
+        watchdog_cycles = 120000;
+        test_frame_registers();
       end
       "slow_sink": begin
         watchdog_cycles = 330000;
