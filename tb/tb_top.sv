@@ -858,6 +858,12 @@ module tb_top;
           // carried out, and pready at the acknowledge for one carried out. The
           // clk side carries out a read of the row no later than a write of it,
           // so from offset 2 on both have been carried out.
+          //
+          // A read carried out is still refused when the APB side sees the
+          // reset before its acknowledge or in the 3 pclk cycles after it, and
+          // its pready rises at the end of those cycles. The APB side has seen
+          // the reset by any edge 3 pclk cycles or more after the fall, so a
+          // read whose pready rises that late must end with pslverr.
           early       = (result.setup_time - reset_fall_time) >= 3.0 * pclk_ns;
           carried     = (offset >= 2);
           rise_cycles = (result.setup_time + real'(result.ready_edge - setup_edge - 1) * pclk_ns - reset_fall_time)
@@ -888,8 +894,9 @@ module tb_top;
             if (result.done && !result.slverr && result.rdata !== old_words[word]) begin
               fail($sformatf("rst_n at offset %0d: read gave %h, not %h", offset, result.rdata, old_words[word]));
             end
-            if (result.done && carried && result.slverr) begin
-              fail($sformatf("rst_n at offset %0d, after the read was carried out: pslverr", offset));
+            if (result.done && !result.slverr && rise_cycles >= 3.0) begin
+              fail($sformatf("rst_n at offset %0d: read OKAY with pready rising %0.2f pclk cycles after the fall",
+                             offset, rise_cycles));
             end
           end
           if (offset <= 0 && !result.slverr) begin
