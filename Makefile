@@ -29,6 +29,7 @@ FORCE:
 include tools/tools.mk
 include flow/layout.mk
 -include scripts/checks.mk
+-include scripts/measure.mk
 
 # ----------------------------------------------------------------------------
 # Function
