@@ -75,6 +75,9 @@ module tb_part;
   logic         st_ready;
   logic         st_busy;
   logic         st_done;
+
+  // scan_out is not judged. After stitching it carries the last flop of
+  // each chain, which toggles in functional mode.
   logic [7:0]   scan_out;
 
   hge_part dut (
@@ -488,9 +491,6 @@ module tb_part;
       // no control output unknown once reset has acted
       if ($isunknown({pt_req, kr_req, smp_valid, st_ready, st_busy, st_done})) begin
         fail("unknown control output after reset");
-      end
-      if (scan_out !== 8'h00) begin
-        fail($sformatf("scan_out %h, tied low before stitching", scan_out));
       end
       if (kr_req === 1'b1 && $isunknown({kr_bin, kr_row})) begin
         fail("unknown kernel request address");
