@@ -6,7 +6,14 @@
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The views for the top level leave the clock port without a driving cell,
+# because the view's writer adds that cell's delay to every arc, which would
+# hide about 25 ps of hold from the top. The top's tree drives the pin.
+set driven_inputs [all_inputs]
+if {[info exists ::timing_view] && $::timing_view} {
+  set driven_inputs [get_ports -filter "direction == input" {pt_* kr_* cfg_* smp_* rst_n scan_* test_mode}]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -19,10 +19,10 @@ include flow/top.mk
 # ----------------------------------------------------------------------------
 
 # The last stage that each level's flow reaches, for CI and the checks
-PART_LAST_DEF ?= $(PART_DIR)/4_place.def
+PART_LAST_DEF ?= $(PART_DIR)/6_route.def
 TOP_LAST_DEF  ?= $(TOP_DIR)/4_place.def
 
-part-layout: $(PART_LAST_DEF) part-abstract part-image
+part-layout: $(PART_LAST_DEF) part-abstract part-gds part-image
 top-layout:  $(TOP_LAST_DEF) top-image
 
 part-last-def:
@@ -33,5 +33,5 @@ top-last-def:
 
 layout: part-layout top-layout
 
-.PHONY: layout part-layout top-layout part-last-def top-last-def part-floorplan part-scan part-pdn part-place part-abstract part-image part-early \
+.PHONY: layout part-layout top-layout part-last-def top-last-def part-floorplan part-scan part-pdn part-place part-cts part-route part-gds part-abstract part-image part-early \
         top-floorplan top-scan top-pdn top-place top-image top-early

@@ -43,22 +43,39 @@ foreach block $hard_blocks {
 # Timing views
 # ----------------------------------------------------------------------------
 
-# The standard cells come first, so that the session's units are picoseconds.
-foreach flavor $threshold_flavors {
-  set vt ${flavor}VT
-  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
-    lassign [split $group _] family date
-    read_liberty $lib_dir/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_${date}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+# A stage that repairs setup and hold sets timing_corners to {slow fast}, and
+# each corner then gets its own libraries. Other stages time one corner.
+if {![info exists timing_corners]} {
+  set timing_corners [list $corner]
+}
+set corner_option {}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
 }
 
-# The macros ship one typical view, which the constraints derate.
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach block $hard_blocks {
-  read_liberty [dict get $block_views $block]/${block}_$corner.lib
+foreach timing_corner $timing_corners {
+  if {[llength $timing_corners] > 1} {
+    set corner_option [list -corner $timing_corner]
+  }
+  set tag [dict get {slow SS typical TT fast FF} $timing_corner]
+
+  # The standard cells come first, so that the session's units are picoseconds.
+  foreach flavor $threshold_flavors {
+    set vt ${flavor}VT
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] family date
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+
+  # The macros ship one typical view, which the constraints derate.
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  foreach block $hard_blocks {
+    read_liberty {*}$corner_option [dict get $block_views $block]/${block}_$timing_corner.lib
+  }
 }
 
 suppress_message STA 1212

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/hge_part/synth/hge_part.v"
-def   = "build/hge_part/final/hge_part.def"
-gds   = "build/hge_part/final/hge_part.gds"
+def   = "build/hge_part/pnr/6_route.def"
+gds   = "build/hge_part/pnr/hge_part.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

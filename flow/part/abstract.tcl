@@ -7,10 +7,14 @@ source flow/platform.tcl
 source flow/procs.tcl
 set_thread_count $thread_count
 
+# The view comes from the routed database with its extracted parasitics, and
+# from the constraints without the clock port's driving cell.
 read_db $result_dir/$abstract_source.odb
+set clock_tree_built 1
+set timing_view 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $result_dir/$abstract_source.spef
 
 # ----------------------------------------------------------------------------
 # Physical view

@@ -122,6 +122,37 @@ foreach inst $tables {
   incr index
 }
 
+# ----------------------------------------------------------------------------
+# Pin edge clear of tracks
+# ----------------------------------------------------------------------------
+
+# A macro pin is a 24 nm stub at the west edge, 24 nm from the macro's M4
+# supply bars. Where an M3 or M5 track crosses the stub, the router drops a
+# via onto it that breaks end-of-line spacing to the bars, so each macro
+# moves by the least step inside the core that leaves its pin column between
+# tracks.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [concat $banks $tables] {
+  set box [$inst getBBox]
+  lassign [$inst getOrigin] origin_x origin_y
+  set shift {}
+  for {set step 0} {$step <= 144 && $shift eq {}} {incr step} {
+    foreach offset [list $step [expr {-$step}]] {
+      set low  [expr {[microns [$box xMin]] + $offset * 0.001}]
+      set high [expr {$low + $macro_pin_depth}]
+      if {$low < $core_lx || [microns [$box xMax]] + $offset * 0.001 > $core_ux + 1e-6} continue
+      if {[track_within M3 x $low $high] || [track_within M5 x $low $high]} continue
+      set shift $offset
+      break
+    }
+  }
+  if {$shift eq {}} {
+    error "floorplan: no place near [$inst getName] leaves its pins between tracks"
+  }
+  $inst setPlacementStatus PLACED
+  $inst setOrigin [expr {$origin_x + round($shift * 0.001 * $dbu)}] $origin_y
+}
+
 foreach inst [concat $banks $tables] {
   $inst setPlacementStatus FIRM
 }
@@ -136,6 +167,19 @@ set split [lsearch -exact $pins [lindex $center_ports [expr {[llength $center_po
 set pins [linsert $pins $split $clock_port]
 place_pin_row left $pin_layer $pin_pitch [expr {$die_height / 2.0}] $pins $clock_port
 require_placed_pins
+
+# ----------------------------------------------------------------------------
+# Pin access
+# ----------------------------------------------------------------------------
+
+# The rows stop short of each macro's pin edge, so that the wires that turn
+# into the pins find free tracks beside the busiest macros.
+foreach inst [concat $banks $tables] {
+  set box [$inst getBBox]
+  set east [expr {[microns [$box xMin]] - $macro_halo_x}]
+  cut_rows_over [expr {$east - $pin_access_width}] [expr {[microns [$box yMin]] - $macro_halo_y}] \
+    $east [expr {[microns [$box yMax]] + $macro_halo_y}]
+}
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -13,6 +13,15 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches meets a buffer rather than logic, as the electrical
+# sign-off asks. The clock is left to the tree, and the test ports, which the
+# functional constraints hold constant, keep the buffers of their own trees.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

@@ -45,12 +45,15 @@ set table_orient       R0
 set table_stack_gap    1.08
 set table_clearance    0.54
 
-# Layer of the macro pins, whose tracks the macro origins follow
+# Layer of the macro pins, whose tracks the macro origins follow, and the
+# depth of the pin stubs from the west edge
 set macro_pin_layer    M4
+set macro_pin_depth    0.024
 
-# Row keep-out around every macro
+# Row keep-out around every macro, and a wider one at its pin edge
 set macro_halo_x       1.08
 set macro_halo_y       1.08
+set pin_access_width   1.62
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -110,8 +113,41 @@ set place_density      0.65
 set placement_seed     1
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is estimated on M5, which it mostly runs on, rather than the
+# platform's mean clock wire, which has nearly three times the resistance.
+set clock_wire_layer   M5
+set clock_buffers      {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     30
+set sram_clock_lead    40
+set sram_clock_reach   60
+set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                        BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set repair_corners     {slow fast}
+set setup_margin       5
+set hold_margin        10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_top_layer    M6
+set route_bottom_layer M2
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules   rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
 # Stage whose database gives the LEF and timing views
-set abstract_source    4_place
+set abstract_source    6_route

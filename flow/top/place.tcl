@@ -16,6 +16,16 @@ foreach {layer resistance} $upper_layer_rc {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer. The test pins are constant in
+# functional mode, so their case analysis is lifted here and for their repair
+# below, and the constraints set it again afterwards.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -28,6 +38,8 @@ estimate_parasitics -placement
 
 # The scan enable and the reset reach every flop, so this also builds their buffer trees.
 repair_design
+
+read_sdc $sdc_file
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -18,6 +18,7 @@ set block_views        [dict create hge_part [setting_from_env PART_DIR build/hg
 
 set netlist            [setting_from_env NETLIST build/hge_top/synth/hge_top.v]
 set sdc_file           [setting_from_env SDC     constraints/hge_top_func.sdc]
+set shift_sdc_file     constraints/hge_top_shift.sdc
 set result_dir         [setting_from_env PNR_DIR build/hge_top/pnr]
 set report_dir         $result_dir/reports
 set thread_count       [setting_from_env THREADS 4]
@@ -129,3 +130,79 @@ set clock_layers       M4-M7
 set route_adjustment   0.25
 set place_density      0.60
 set placement_seed     1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# H-tree: trunk and vertical bar on M7, horizontal bars on M6, under a wide
+# rule. Every bar ends at a buffer, so that no H-tree net reaches a register
+# or block clock pin and the clock layer range applies to it.
+set htree_layers        M6-M7
+set htree_ndr           htree_double
+set htree_ndr_layers    M6:M7
+# M6 and M7 accept only the widths of their width table (0.032, 0.16, 0.288 um
+# and up), so the router drops a rule at twice the width. The tree takes the
+# next legal width above the minimum, with twice the spacing.
+set htree_ndr_width     0.16
+set htree_ndr_spacing   *2
+set htree_buffer        BUFx16f_ASAP7_75t_R
+set htree_end_buffer    BUFx12f_ASAP7_75t_R
+set tap_buffer          BUFx12f_ASAP7_75t_R
+set partition_clock_pin clk
+
+# Partition taps must arrive within this spread at each corner (ps).
+set tap_spread_limit    15
+
+# The partition's insertion from its clock pin to its registers, used while
+# its timing view gives no clock tree delay (placed view).
+set partition_insertion 300
+
+# The top's registers are delayed to the partition's registers within this
+# window (ps), and each SRAM clock pin arrives the lead ahead of the registers
+# at its inputs.
+set insertion_tolerance 8
+set delay_chain_limit   16
+set delay_buffers       {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set sram_clock_buffer   BUFx4_ASAP7_75t_R
+set sram_clock_lead     40
+
+# Local trees below the taps
+set cts_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew        30
+set cts_cluster_size    24
+set cts_cluster_span    40
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+
+# Port paths between the levels clock from different branches below the bar
+# ends, so their registers get the plan's extra hold margin as uncertainty.
+set hold_uncertainty    8
+set port_hold_margin    40
+set hold_margin         5
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setup_margin        5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# M1 serves pin access only. The kernel channel keeps its whole capacity on
+# the layers that reach the macro pins, up to this distance beyond the edges.
+set route_signal_layers  M2-M7
+set route_lower_layers   M2-M5
+set route_upper_layers   M6-M7
+set route_adjustment_low 0.25
+set route_adjustment_up  0.15
+set channel_layers       {M2 M3 M4 M5}
+set channel_adjustment   0.0
+set channel_reach        1.0
+set route_bottom_layer   M2
+set route_top_layer      M7
+set extraction_rules     rcx_patterns.rules
+
+# Fill of every threshold flavour, decaps first
+set filler_masters       {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
+                          FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

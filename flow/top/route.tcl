@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# route.tcl: top-level detailed route
+# ----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+source flow/top/corners.tcl
+source flow/procs.tcl
+source flow/top/clock_procs.tcl
+set_thread_count $thread_count
+
+read_db $result_dir/6_2_shift.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_signal_layers -clock $htree_layers
+
+# ----------------------------------------------------------------------------
+# Guides
+# ----------------------------------------------------------------------------
+
+# The guides are made again from the saved placement with the same capacities.
+source flow/top/route_capacity.tcl
+global_route -congestion_report_file $report_dir/6_route_congestion.rpt -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The routed wires through the kernel channel are longer than the global
+# routes foretold, so setup and hold are repaired once more on extracted
+# parasitics, and the changed nets are routed again.
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
+partition_timing
+report_stage_timing $report_dir/6_route_before_repair.rpt model_partitions
+global_route -start_incremental
+model_partitions slow
+repair_timing -setup -setup_margin $setup_margin
+set area_setup [cell_area]
+model_partitions fast
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+puts [format "route: hold repair added %.1f um2" [expr {[cell_area] - $area_setup}]]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/6_route_congestion.rpt
+detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -verbose 1
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $result_dir/6_route.odb
