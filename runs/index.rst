@@ -22,9 +22,16 @@ the derated capacity, and area is standard-cell area without macros.
 | place-1    | hge_top 4b7df0a     | placement| +37.8     | 0        | not run| 666 edges | n/a  | 4,206        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
+| route-1    | hge_part 00c7478    | signoff  | +25.3     | 0        | +9.3 FF| 0         | 0    | 8,381        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| route-1    | hge_top 00c7478     | route    | +4.3      | 0        | +7.8 FF| 137 edges | 0    | 4,818        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+
 The records are:
 
 * `synth-1 <synth-1.rst>`_: first synthesis of both levels, cell counts and the
   choice of ``LANES``.
 * `place-1 <place-1.rst>`_: first placement of both levels on the planned
   floorplan.
+* `route-1 <route-1.rst>`_: clock trees, routing and the first whole sign-off
+  run of the partition.
