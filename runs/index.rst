@@ -21,11 +21,11 @@ the derated capacity, and area is standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | place-1    | hge_top 4b7df0a     | placement| +37.8     | 0        | not run| 666 edges | n/a  | 4,206        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
-
 | route-1    | hge_part 00c7478    | signoff  | +25.3     | 0        | +9.3 FF| 0         | 0    | 8,381        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | route-1    | hge_top 00c7478     | route    | +4.3      | 0        | +7.8 FF| 137 edges | 0    | 4,818        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+
 
 The records are:
 
