@@ -20,7 +20,7 @@ include flow/top.mk
 
 # The last stage that each level's flow reaches, for CI and the checks
 PART_LAST_DEF ?= $(PART_DIR)/6_route.def
-TOP_LAST_DEF  ?= $(TOP_DIR)/4_place.def
+TOP_LAST_DEF  ?= $(TOP_DIR)/6_final.def
 
 part-layout: $(PART_LAST_DEF) part-abstract part-gds part-image
 top-layout:  $(TOP_LAST_DEF) top-image

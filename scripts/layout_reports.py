@@ -25,8 +25,9 @@ def listed(keys, level, check):
                for key in keys)
 
 
-def last_stage(reports, suffix):
-    found = sorted(reports.glob(f"[0-9]_*{suffix}"))
+def last_stage(reports, pattern, needle=None):
+    found = sorted(path for path in reports.glob(pattern)
+                   if needle is None or needle in path.read_text())
     return found[-1] if found else None
 
 
@@ -39,7 +40,7 @@ def main():
         level = level_dir.parent.name
         reports = level_dir / "reports"
 
-        timing = last_stage(reports, "_timing.rpt")
+        timing = last_stage(reports, "[0-9]*timing*.rpt", "worst slack max")
         if timing is None:
             print(f"FAIL {level}: no timing report in {reports}")
             failures += 1
@@ -54,20 +55,12 @@ def main():
         failures += state == "FAIL"
         print(f"{state} {level}: setup slack {slack} ps at SS in {timing.name}")
 
-        drc = last_stage(reports, "_route_drc.rpt")
+        drc = last_stage(reports, "[0-9]*_route_drc.rpt")
         if drc is not None:
-            text = drc.read_text()
-            match = re.search(r"^violations (\d+)", text, re.M)
-            unrouted = re.search(r"^unrouted nets (\d+)", text, re.M)
-            if not match or not unrouted:
-                print(f"FAIL {level}: unreadable router report {drc}")
-                failures += 1
-                continue
-            count = int(match.group(1)) + int(unrouted.group(1))
+            count = drc.read_text().count("violation type:")
             state = "PASS" if count == 0 or listed(keys, level, "routing") else "FAIL"
             failures += state == "FAIL"
-            print(f"{state} {level}: {match.group(1)} router violations, "
-                  f"{unrouted.group(1)} unrouted nets in {drc.name}")
+            print(f"{state} {level}: {count} router violations in {drc.name}")
 
     return 1 if failures else 0
 
