@@ -18,7 +18,8 @@ set block [ord::get_db_block]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized after scan insertion, so each flop counts at its scan twin.
+# The core is sized after scan insertion, so each flop counts at its scan twin,
+# and for the cell area that the flow adds up to the clock tree.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -41,7 +42,7 @@ set snap_margin  [microns [[[ord::get_db_tech] findLayer $macro_pin_layer] getPi
 set least_height [expr {2 * $bank_height + 2 * $table_height + $table_stack_gap \
                         + 2 * $table_clearance + $snap_margin}]
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_area   [expr {($cell_area * $area_growth + $macro_area) / $core_utilization}]
 set core_height [snap_up [expr {sqrt($core_area * $core_aspect)}] $row_height]
 if {$core_height < $least_height} {
   set core_height [snap_up $least_height $row_height]

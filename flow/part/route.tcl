@@ -30,9 +30,12 @@ report_corner_timing $report_dir/6_global_route_timing $repair_corners
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# Hold buffers can land on nets with a large load (an SRAM's write mask), so
+# slew and capacitance are repaired after them.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -42,6 +45,29 @@ report_corner_timing $report_dir/6_global_route_repaired_timing $repair_corners
 # Detailed route
 # ----------------------------------------------------------------------------
 
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $report_dir/6_route_markers.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Extracted wires are longer than the global routes foretold on some nets into
+# the SRAM pins, so slew, setup and hold are repaired once more, and the
+# changed nets are routed again.
+extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+write_spef $result_dir/6_route_first.spef
+foreach scene $repair_corners {
+  read_spef -corner $scene $result_dir/6_route_first.spef
+}
+report_corner_timing $report_dir/6_route_first_timing $repair_corners
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/6_route_congestion_eco.rpt
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $report_dir/6_route_markers.rpt -verbose 1
 

@@ -27,7 +27,13 @@ set thread_count       [setting_from_env THREADS 4]
 # ----------------------------------------------------------------------------
 
 # Core utilization counts cells and macros, with every flop at its scan twin's size.
+# Port buffers, timing repair, the clock tree and hold buffers then add to the
+# cell area: in the route-2 run it grew from 7,783 um2 (scan netlist) to 8,166
+# placed, 8,527 with the tree and 8,737 routed, so utilization read 63.7%,
+# 65.4% and 66.3%. The core is sized for 62% at the tree stage, midway, so the
+# placed and routed design stay within 2 points of the target.
 set core_utilization   0.62
+set area_growth        1.095
 set core_aspect        [expr {160.0 / 150.0}]
 set core_margin        1.08
 set site_name          asap7sc7p5t
@@ -133,7 +139,13 @@ set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L B
 
 set repair_corners     {slow fast}
 set setup_margin       5
-set hold_margin        10
+# Hold inside the partition reads a few ps worse in flat timing than alone,
+# so the partition keeps 15 ps of hold margin.
+set hold_margin        15
+# Slew and capacitance are repaired 10% inside the constraints' limits, since
+# the extracted wires of the SRAM pin nets exceed their global-route estimate.
+set slew_margin        10
+set cap_margin         10
 
 # ----------------------------------------------------------------------------
 # Routing
