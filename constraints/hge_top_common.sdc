@@ -6,7 +6,14 @@
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing view is written without a driving cell on the clock
+# ports, because the view's writer adds that cell's delay to every arc.
+set driven_inputs [all_inputs]
+if {[info exists ::timing_view] && $::timing_view} {
+  set driven_inputs [get_ports -filter "direction == input" \
+    {s_axis_* m_axis_* apb_* rst_n presetn scan_* test_mode}]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

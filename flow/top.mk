@@ -61,7 +61,7 @@ $(TOP_DIR)/6_2_shift.odb: $(call sig,flow/top/shift_hold.tcl flow/top/route_capa
 $(TOP_DIR)/6_route.odb: $(call sig,flow/top/route.tcl flow/top/route_capacity.tcl) $(TOP_DIR)/6_2_shift.odb
 	$(call top_stage,route)
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(call sig,flow/top/final.tcl) \
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(call sig,flow/top/final.tcl) \
                                                                       $(TOP_DIR)/6_route.odb
 	$(call top_stage,final)
 
@@ -86,6 +86,29 @@ $(TOP_DIR)/final.png: $(call sig,flow/image.tcl) $(TOP_DIR)/6_final.def
 	SETTINGS=flow/top/settings.tcl DEF=$(TOP_DIR)/6_final.def IMAGE=$@ PART_DIR=$(PART_DIR) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/image.tcl \
 	  > $(TOP_DIR)/final_image.log 2>&1 || (tail -20 $(TOP_DIR)/final_image.log; false)
+
+# Hand-off views of the top: the LEF with the slow view, each corner's
+# Liberty in a session of its own, from the final database.
+TOP_VIEW_SDC = $(TOP_SDC) constraints/hge_top_common.sdc
+define top_view
+	CORNER=$(1) $(TOP_ENV) $(PNR) -exit flow/top/abstract.tcl \
+	  > $(TOP_DIR)/abstract_$(1).log 2>&1 || (tail -20 $(TOP_DIR)/abstract_$(1).log; false)
+endef
+
+$(TOP_DIR)/hge_top.lef $(TOP_DIR)/hge_top_slow.lib &: $(call sig,flow/top/abstract.tcl $(TOP_VIEW_SDC)) \
+                                                     $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef
+	$(call top_view,slow)
+
+$(TOP_DIR)/hge_top_typical.lib: $(call sig,flow/top/abstract.tcl $(TOP_VIEW_SDC)) \
+                                $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef
+	$(call top_view,typical)
+
+$(TOP_DIR)/hge_top_fast.lib: $(call sig,flow/top/abstract.tcl $(TOP_VIEW_SDC)) \
+                             $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef
+	$(call top_view,fast)
+
+top-abstract:  $(TOP_DIR)/hge_top.lef $(TOP_DIR)/hge_top_slow.lib $(TOP_DIR)/hge_top_typical.lib \
+               $(TOP_DIR)/hge_top_fast.lib
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-scan:      $(TOP_DIR)/2_scan.odb

@@ -39,6 +39,7 @@ write_verilog $result_dir/6_final.v
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
+write_spef $result_dir/6_final.spef
 partition_timing
 report_stage_timing $report_dir/6_final_timing.rpt model_partitions
 

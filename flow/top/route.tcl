@@ -45,6 +45,7 @@ partition_timing
 report_stage_timing $report_dir/6_route_before_repair.rpt model_partitions
 global_route -start_incremental
 model_partitions slow
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 set area_setup [cell_area]
 model_partitions fast

@@ -101,14 +101,16 @@ set sync_first_stage   *meta*
 # Power grid
 # ----------------------------------------------------------------------------
 
+# M8 and M9 carry the bumps' current across the die at a 10 um pitch: at
+# 20 um the top's first IR run read 2.43% of drop against its 1.5% share.
 #                      layer  width  spacing  pitch  offset
 set rail_m1            {M1    0.018  -        0.54   0}
 set rail_m2            {M2    0.018  -        0.54   0}
 set strap_m5           {M5    0.12   0.072    5.4    0.300}
 set strap_m6           {M6    0.288  0.096    5.4    0.513}
 set strap_m7           {M7    0.544  0.544    10.8   1.0}
-set strap_m8           {M8    1.6    1.6      20.0   2.0}
-set strap_m9           {M9    1.6    1.6      20.0   2.0}
+set strap_m8           {M8    1.6    1.6      10.0   2.0}
+set strap_m9           {M9    1.6    1.6      10.0   2.0}
 set supply_pin_layer   M9
 
 # Via cut pitches that keep the V6 and V8 arrays legal
@@ -183,7 +185,13 @@ set hold_uncertainty    8
 set port_hold_margin    40
 set hold_margin         5
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set setup_margin        5
+# Sign-off read an input path 11 ps worse than the flow's last report (its
+# 5% OCV on the routed wires), so setup is repaired with 15 ps in hand.
+set setup_margin        15
+# Slew and capacitance are repaired 10% inside the limits after routing; the
+# test_mode fan-out read 9 ps over the slew limit at sign-off.
+set slew_margin         10
+set cap_margin          10
 
 # ----------------------------------------------------------------------------
 # Routing
