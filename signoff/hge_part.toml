@@ -46,6 +46,18 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+# The partition's resets come from the top's synchronizers, which own the
+# test_mode bypass, so no partition logic reads test_mode. The port stays so
+# that every partition of the family keeps the interface's test port list.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer; its reset is bypassed at the top"
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 

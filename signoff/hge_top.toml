@@ -2,7 +2,7 @@
 # hge_top.toml: sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/hge_top.limits.toml"
+include = ["signoff/hge_top.limits.toml", "signoff/hge_top_bumps.toml"]
 design  = "designs/hge_top.json"
 patience = 3
 
@@ -55,54 +55,85 @@ lib  = { slow = "build/hge_part/pnr/hge_part_slow.lib", typical = "build/hge_par
 # Supply
 # ----------------------------------------------------------------------------
 
-# One VDD and one VSS bump in every 40 x 40 um cell of the flip-chip array,
-# each on an M9 strap of its net: VDD at (5.2, 10) and VSS at (22.0, 30) um
-# within the cell.
-[power]
-sources.VDD = [
-    ["M9", 5.2, 10.0], ["M9", 5.2, 50.0], ["M9", 5.2, 90.0], ["M9", 5.2, 130.0],
-    ["M9", 5.2, 170.0], ["M9", 5.2, 210.0], ["M9", 5.2, 250.0], ["M9", 5.2, 290.0],
-    ["M9", 45.2, 10.0], ["M9", 45.2, 50.0], ["M9", 45.2, 90.0], ["M9", 45.2, 130.0],
-    ["M9", 45.2, 170.0], ["M9", 45.2, 210.0], ["M9", 45.2, 250.0], ["M9", 45.2, 290.0],
-    ["M9", 85.2, 10.0], ["M9", 85.2, 50.0], ["M9", 85.2, 90.0], ["M9", 85.2, 130.0],
-    ["M9", 85.2, 170.0], ["M9", 85.2, 210.0], ["M9", 85.2, 250.0], ["M9", 85.2, 290.0],
-    ["M9", 125.2, 10.0], ["M9", 125.2, 50.0], ["M9", 125.2, 90.0], ["M9", 125.2, 130.0],
-    ["M9", 125.2, 170.0], ["M9", 125.2, 210.0], ["M9", 125.2, 250.0], ["M9", 125.2, 290.0],
-    ["M9", 165.2, 10.0], ["M9", 165.2, 50.0], ["M9", 165.2, 90.0], ["M9", 165.2, 130.0],
-    ["M9", 165.2, 170.0], ["M9", 165.2, 210.0], ["M9", 165.2, 250.0], ["M9", 165.2, 290.0],
-    ["M9", 205.2, 10.0], ["M9", 205.2, 50.0], ["M9", 205.2, 90.0], ["M9", 205.2, 130.0],
-    ["M9", 205.2, 170.0], ["M9", 205.2, 210.0], ["M9", 205.2, 250.0], ["M9", 205.2, 290.0],
-    ["M9", 245.2, 10.0], ["M9", 245.2, 50.0], ["M9", 245.2, 90.0], ["M9", 245.2, 130.0],
-    ["M9", 245.2, 170.0], ["M9", 245.2, 210.0], ["M9", 245.2, 250.0], ["M9", 245.2, 290.0],
-    ["M9", 285.2, 10.0], ["M9", 285.2, 50.0], ["M9", 285.2, 90.0], ["M9", 285.2, 130.0],
-    ["M9", 285.2, 170.0], ["M9", 285.2, 210.0], ["M9", 285.2, 250.0], ["M9", 285.2, 290.0],
-    ["M9", 325.2, 10.0], ["M9", 325.2, 50.0], ["M9", 325.2, 90.0], ["M9", 325.2, 130.0],
-    ["M9", 325.2, 170.0], ["M9", 325.2, 210.0], ["M9", 325.2, 250.0], ["M9", 325.2, 290.0],
-    ["M9", 365.2, 10.0], ["M9", 365.2, 50.0], ["M9", 365.2, 90.0], ["M9", 365.2, 130.0],
-    ["M9", 365.2, 170.0], ["M9", 365.2, 210.0], ["M9", 365.2, 250.0], ["M9", 365.2, 290.0],
-]
-sources.VSS = [
-    ["M9", 22.0, 30.0], ["M9", 22.0, 70.0], ["M9", 22.0, 110.0], ["M9", 22.0, 150.0],
-    ["M9", 22.0, 190.0], ["M9", 22.0, 230.0], ["M9", 22.0, 270.0], ["M9", 22.0, 310.0],
-    ["M9", 62.0, 30.0], ["M9", 62.0, 70.0], ["M9", 62.0, 110.0], ["M9", 62.0, 150.0],
-    ["M9", 62.0, 190.0], ["M9", 62.0, 230.0], ["M9", 62.0, 270.0], ["M9", 62.0, 310.0],
-    ["M9", 102.0, 30.0], ["M9", 102.0, 70.0], ["M9", 102.0, 110.0], ["M9", 102.0, 150.0],
-    ["M9", 102.0, 190.0], ["M9", 102.0, 230.0], ["M9", 102.0, 270.0], ["M9", 102.0, 310.0],
-    ["M9", 142.0, 30.0], ["M9", 142.0, 70.0], ["M9", 142.0, 110.0], ["M9", 142.0, 150.0],
-    ["M9", 142.0, 190.0], ["M9", 142.0, 230.0], ["M9", 142.0, 270.0], ["M9", 142.0, 310.0],
-    ["M9", 182.0, 30.0], ["M9", 182.0, 70.0], ["M9", 182.0, 110.0], ["M9", 182.0, 150.0],
-    ["M9", 182.0, 190.0], ["M9", 182.0, 230.0], ["M9", 182.0, 270.0], ["M9", 182.0, 310.0],
-    ["M9", 222.0, 30.0], ["M9", 222.0, 70.0], ["M9", 222.0, 110.0], ["M9", 222.0, 150.0],
-    ["M9", 222.0, 190.0], ["M9", 222.0, 230.0], ["M9", 222.0, 270.0], ["M9", 222.0, 310.0],
-    ["M9", 262.0, 30.0], ["M9", 262.0, 70.0], ["M9", 262.0, 110.0], ["M9", 262.0, 150.0],
-    ["M9", 262.0, 190.0], ["M9", 262.0, 230.0], ["M9", 262.0, 270.0], ["M9", 262.0, 310.0],
-    ["M9", 302.0, 30.0], ["M9", 302.0, 70.0], ["M9", 302.0, 110.0], ["M9", 302.0, 150.0],
-    ["M9", 302.0, 190.0], ["M9", 302.0, 230.0], ["M9", 302.0, 270.0], ["M9", 302.0, 310.0],
-    ["M9", 342.0, 30.0], ["M9", 342.0, 70.0], ["M9", 342.0, 110.0], ["M9", 342.0, 150.0],
-    ["M9", 342.0, 190.0], ["M9", 342.0, 230.0], ["M9", 342.0, 270.0], ["M9", 342.0, 310.0],
-    ["M9", 382.0, 30.0], ["M9", 382.0, 70.0], ["M9", 382.0, 110.0], ["M9", 382.0, 150.0],
-    ["M9", 382.0, 190.0], ["M9", 382.0, 230.0], ["M9", 382.0, 270.0], ["M9", 382.0, 310.0],
-]
+# The bumps' feed points stand in signoff/hge_top_bumps.toml, generated from
+# the routed DEF by scripts/bump_sources.py: one VDD and one VSS bump of 16 um
+# in every 40 x 40 um cell, joined to the M9 straps under each pad.
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+# The registers are 32-bit words, so the byte offset of the address is not
+# decoded (the interface specification, APB register access).
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "word registers: the byte offset within a word is not decoded"
+
+# The transfer is taken from the setup phase (psel), and pready and pslverr
+# come from registers, so they rise in the access phase at the earliest.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the slave starts each transfer in the setup phase and answers from registers, never before the access phase"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# The APB handshake: request from pclk into clk, acknowledge and refuse back,
+# each through a 2-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.acknowledge", "u_apb.refuse"]
+reason = "4-phase request/acknowledge handshake of the APB crossing"
+
+# Command fields are held in pclk registers while the request is high; the clk
+# side loads them only on a synchronized request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_write", "u_apb.hold_addr", "u_apb.hold_wdata"]
+reason = "held stable while the request is high, loaded on the synchronized request"
+
+# Read data is held in clk registers while the acknowledge is high; the pclk
+# side loads it only on the synchronized acknowledge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.result_data"]
+reason = "held stable while the acknowledge is high, loaded on the synchronized acknowledge"
+
+# The clk side's reset state, synchronized into pclk.
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb.clk_alive"]
+modes  = ["func"]
+reason = "clk reset state into pclk through a 2-flop synchronizer"
+
+# Each reset input enters its clock through a 2-flop synchronizer.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst.u_clk_sync.meta"]
+modes  = ["func"]
+reason = "rst_n synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_rst.u_pclk_sync.meta"]
+modes  = ["func"]
+reason = "presetn synchronized into pclk"
+
+# Synthesis builds the test_mode bypass of the partitions' reset as a gate
+# with a consensus term, (not test_mode or rst_n) and (test_mode or stage) and
+# (rst_n or stage). With test_mode at 0 its output equals the synchronized
+# stage whatever rst_n does, but the timing arc from rst_n stays.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_part*.rst_n"]
+modes  = ["func"]
+reason = "reaches the partition reset pins only through the redundant consensus term of the test_mode bypass gate"
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
