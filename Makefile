@@ -48,6 +48,37 @@ bench-top:
 bench: bench-part bench-top
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# What chip integration takes: the merged GDS, the abstracts, each corner's
+# Liberty, the netlists, the extracted parasitics and the constraints of both
+# levels, with a list of checksums.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_FILES = $(TOP_DIR)/6_final.gds $(PART_DIR)/hge_part.gds \
+                $(TOP_DIR)/hge_top.lef $(PART_DIR)/hge_part.lef \
+                $(foreach corner,slow typical fast,$(TOP_DIR)/hge_top_$(corner).lib $(PART_DIR)/hge_part_$(corner).lib) \
+                $(TOP_DIR)/6_final.v $(PART_DIR)/6_route.v \
+                $(TOP_DIR)/6_final.spef $(PART_DIR)/6_route.spef
+
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
+	  $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/gds/hge_top.gds
+	cp $(PART_DIR)/hge_part.gds $(HANDOFF_DIR)/gds/hge_part.gds
+	cp $(TOP_DIR)/hge_top.lef $(PART_DIR)/hge_part.lef $(HANDOFF_DIR)/lef/
+	cp $(foreach corner,slow typical fast,$(TOP_DIR)/hge_top_$(corner).lib $(PART_DIR)/hge_part_$(corner).lib) \
+	  $(HANDOFF_DIR)/lib/
+	cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/netlist/hge_top.v
+	cp $(PART_DIR)/6_route.v $(HANDOFF_DIR)/netlist/hge_part.v
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/spef/hge_top.spef
+	cp $(PART_DIR)/6_route.spef $(HANDOFF_DIR)/spef/hge_part.spef
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
 
@@ -56,4 +87,9 @@ all: synth equiv layout
 ci:
 	bash scripts/ci.sh
 
-.PHONY: all bench bench-part bench-top ci FORCE
+# Rebuilds every level to GDS, runs the sign-off command at each level and the
+# project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff:
+	THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
+
+.PHONY: all bench bench-part bench-top ci handoff signoff FORCE

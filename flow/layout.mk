@@ -25,13 +25,22 @@ TOP_LAST_DEF  ?= $(TOP_DIR)/6_final.def
 part-layout: $(PART_LAST_DEF) part-abstract part-gds part-image
 top-layout:  $(TOP_LAST_DEF) top-image
 
+PART_LAST_NETLIST ?= $(PART_LAST_DEF:.def=.v)
+TOP_LAST_NETLIST  ?= $(TOP_LAST_DEF:.def=.v)
+
 part-last-def:
 	@echo $(PART_LAST_DEF)
+
+part-last-netlist:
+	@echo $(PART_LAST_NETLIST)
+
+top-last-netlist:
+	@echo $(TOP_LAST_NETLIST)
 
 top-last-def:
 	@echo $(TOP_LAST_DEF)
 
 layout: part-layout top-layout
 
-.PHONY: layout part-layout top-layout part-last-def top-last-def part-floorplan part-scan part-pdn part-place part-cts part-route part-gds part-abstract part-image part-early \
+.PHONY: layout part-layout top-layout part-last-def top-last-def part-last-netlist top-last-netlist part-floorplan part-scan part-pdn part-place part-cts part-route part-gds part-abstract part-image part-early \
         top-floorplan top-scan top-pdn top-place top-image top-early

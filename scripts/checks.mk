@@ -40,10 +40,10 @@ check-floorplan-top:
 # ----------------------------------------------------------------------------
 
 # Models of every flavour come from the typical Liberty views. The clock gate
-# has no function there, so its own model is in tb/models. Taps come from the
-# platform's empty modules.
+# has no function there, so its own model is in tb/models. Taps and R fill come
+# from the platform's empty modules, fill of the other flavours from tb/models.
 CELL_MODELS  := $(CHECKS_DIR)/models/asap7_cells.v
-EMPTY_CELLS  := $(ASAP7_DIR)/verilog/stdcell/empty.v
+EMPTY_CELLS  := $(ASAP7_DIR)/verilog/stdcell/empty.v tb/models/physical_cells.v
 CELL_LIBERTY := $(foreach vt,RVT LVT SLVT, \
                   $(foreach group,AO INVBUF OA SIMPLE, \
                     $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)) \
