@@ -104,7 +104,7 @@ set sync_first_stage   *meta*
 #                      layer  width  spacing  pitch  offset
 set rail_m1            {M1    0.018  -        0.54   0}
 set rail_m2            {M2    0.018  -        0.54   0}
-set strap_m5           {M5    0.12   0.072    5.4    0.300}
+set strap_m5           {M5    0.12   0.072    2.7    0.300}
 set strap_m6           {M6    0.288  0.096    5.4    0.513}
 set supply_pin_layer   M6
 
