@@ -166,6 +166,10 @@ module hge_regs (
 
       case (cmd_state)
         C_IDLE: begin
+          // The table word is taken with the command, so that only the valid
+          // pulse waits for the partitions.
+          cfg_addr <= {4{cmd_addr[9:0]}};
+          cfg_data <= {4{cmd_wdata}};
           if (cmd_valid) begin
             cmd_error <= 1'b0;
             cmd_rdata <= '0;
@@ -225,8 +229,6 @@ module hge_regs (
         C_TABLE: begin
           if (&part_ready && reset_ahead_n) begin
             cfg_valid <= '1;
-            cfg_addr  <= {4{cmd_addr[9:0]}};
-            cfg_data  <= {4{cmd_wdata}};
             cmd_done  <= 1'b1;
             cmd_state <= C_IDLE;
           end
