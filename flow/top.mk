@@ -61,8 +61,11 @@ $(TOP_DIR)/6_2_shift.odb: $(call sig,flow/top/shift_hold.tcl flow/top/route_capa
 $(TOP_DIR)/6_route.odb: $(call sig,flow/top/route.tcl flow/top/route_capacity.tcl) $(TOP_DIR)/6_2_shift.odb
 	$(call top_stage,route)
 
+$(TOP_DIR)/6_3_eco.odb: $(call sig,flow/top/eco.tcl flow/top/route_capacity.tcl) $(TOP_DIR)/6_route.odb
+	$(call top_stage,eco)
+
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(call sig,flow/top/final.tcl) \
-                                                                      $(TOP_DIR)/6_route.odb
+                                                                      $(TOP_DIR)/6_3_eco.odb
 	$(call top_stage,final)
 
 # The partition's GDS joins the merge once its layout has one. The SRAMs have
@@ -120,6 +123,7 @@ top-cts:       $(TOP_DIR)/5_cts.odb
 top-grt:       $(TOP_DIR)/6_1_grt.odb
 top-shift:     $(TOP_DIR)/6_2_shift.odb
 top-route:     $(TOP_DIR)/6_route.odb
+top-eco:       $(TOP_DIR)/6_3_eco.odb
 top-final:     $(TOP_DIR)/6_final.def
 top-gds:       $(TOP_DIR)/6_final.gds
 top-final-image: $(TOP_DIR)/final.png

@@ -8,7 +8,7 @@ source flow/procs.tcl
 source flow/top/clock_procs.tcl
 set_thread_count $thread_count
 
-read_db $result_dir/6_route.odb
+read_db $result_dir/6_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl

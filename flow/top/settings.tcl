@@ -192,6 +192,8 @@ set setup_margin        15
 # test_mode fan-out read 9 ps over the slew limit at sign-off.
 set slew_margin         10
 set cap_margin          10
+# Timing ECO rounds on the routed database, each with its own extraction
+set eco_rounds          3
 
 # ----------------------------------------------------------------------------
 # Routing
