@@ -131,6 +131,8 @@ module tb_part;
   int           tile_records [$];
   int           records_sent;
   int           first_record_cycle [$];
+  int           first_request_cycle [$];
+  int           tile_first_sample;
   int           tiles_done;
   int           sample_index;
   int           samples_received;
@@ -209,6 +211,7 @@ module tb_part;
     sample_index       = 0;
     samples_received   = 0;
     last_sample_cycle  = -10;
+    tile_first_sample  = 0;
     credits_held       = 0;
     buffer_fill        = 0;
     kernel_requests    = 0;
@@ -268,6 +271,9 @@ module tb_part;
                            row_queue[0][9:4], row_queue[0][3:0]));
           end
           void'(row_queue.pop_front());
+        end
+        if (kernel_requests % 16 == 0 && starts_tile(kernel_requests / 16)) begin
+          first_request_cycle.push_back(int'(cycle));
         end
         last_kernel_request = int'(cycle);
         kernel_requests++;
@@ -340,7 +346,7 @@ module tb_part;
           end
           void'(record_queue.pop_front());
           void'(point_due.pop_front());
-          if (records_sent == 0 || tile_of_record(records_sent) != tile_of_record(records_sent - 1)) begin
+          if (starts_tile(records_sent)) begin
             first_record_cycle.push_back(int'(cycle) + 1);
           end
           records_sent++;
@@ -360,6 +366,10 @@ module tb_part;
       end
     end
     return tile_records.size();
+  endfunction
+
+  function automatic bit starts_tile(input int n);
+    return n == 0 || tile_of_record(n) != tile_of_record(n - 1);
   endfunction
 
   // ==========================================================================
@@ -458,6 +468,10 @@ module tb_part;
     end
     if (position == 0) begin
       first_sample_cycles.push_back(int'(cycle));
+      tile_first_sample = int'(cycle);
+    end
+    if (position == TILE_SAMPLES - CROP_SIZE) begin
+      check_next_splat(sample_index / TILE_SAMPLES);
     end
     if (position == TILE_SAMPLES - 1) begin
       tiles_done++;
@@ -466,6 +480,29 @@ module tb_part;
     sample_index++;
     samples_received++;
   endtask
+
+  // Sample x = 8, y = 55 leaves the transform at least FFT_LATENCY + 8 cycles
+  // after the first read of row 55, so the final pass's last read comes at
+  // least FFT_LATENCY - 55 cycles before it. The next tile's splat starts
+  // behind that read, and with its first record held its first kernel request
+  // must follow within SPLAT_START cycles. FFT_LATENCY is the transform's own
+  // figure and must follow it.
+  localparam int FFT_LATENCY = 130;
+  localparam int SPLAT_START = 24;
+
+  function automatic void check_next_splat(input int tile);
+    int latest;
+    latest = int'(cycle) - (FFT_LATENCY - 55) + SPLAT_START;
+    if (first_record_cycle.size() > tile + 1 && first_record_cycle[tile + 1] <= tile_first_sample) begin
+      if (first_request_cycle.size() <= tile + 1) begin
+        fail($sformatf("tile %0d: no kernel request by cycle %0d, its splat waits for the drain of tile %0d",
+                       tile + 1, latest, tile));
+      end else if (first_request_cycle[tile + 1] > latest) begin
+        fail($sformatf("tile %0d: first kernel request at cycle %0d, after the splat start limit %0d",
+                       tile + 1, first_request_cycle[tile + 1], latest));
+      end
+    end
+  endfunction
 
   // ==========================================================================
   // Status and protocol checks
@@ -697,6 +734,7 @@ module tb_part;
     expected.delete();
     tile_records.delete();
     first_record_cycle.delete();
+    first_request_cycle.delete();
     records_sent     = 0;
     tiles_done       = 0;
     sample_index     = 0;
@@ -845,38 +883,47 @@ module tb_part;
   endtask
 
   // The reset comes while the FFT streams a line of one of the first three
-  // passes, so every pipeline stage holds valid samples.
+  // passes, so every pipeline stage holds valid samples. The second reset
+  // lasts 4 cycles, which is what the top's 40 ns minimum gives with a 10 ns
+  // clock and what a tester may drive in test mode, so no control flop may
+  // rely on a long reset to flush its pipeline.
   task automatic test_reset_mid_pass();
     logic [28:0] records [$];
+    int          reset_lengths [2];
+    reset_lengths = '{reset_cycles, 4};
     random_kernel(22, -128, 127);
     random_kernel(23, -128, 127);
     start(1'b0);
 
-    for (int n = 0; n < 10; n++) begin
-      records.push_back(make_record(random_range(-16, 79), random_range(-16, 79), 22,
-                                    random_range(1, 255), 1'b0));
-    end
-    add_tile(records);
-    while (records_sent < 10) begin
-      @(posedge clk);
-    end
-    repeat (random_range(1500, 12000)) @(posedge clk);
-    if (samples_received != 0) begin
-      fail("samples before the final pass");
-    end
-    credits_enabled = 1'b0;
-    reset_for(reset_cycles);
-    clear_stream();
+    foreach (reset_lengths[i]) begin
+      records.delete();
+      for (int n = 0; n < 10; n++) begin
+        records.push_back(make_record(random_range(-16, 79), random_range(-16, 79), 22,
+                                      random_range(1, 255), 1'b0));
+      end
+      add_tile(records);
+      while (records_sent < 10) begin
+        @(posedge clk);
+      end
+      repeat (random_range(1500, 12000)) @(posedge clk);
+      if (sample_index != 0) begin
+        fail("samples before the final pass");
+      end
+      credits_enabled = 1'b0;
+      reset_for(reset_lengths[i]);
+      clear_stream();
 
-    wait_ready();
-    credits_enabled = 1'b1;
-    records.delete();
-    for (int n = 0; n < 12; n++) begin
-      records.push_back(make_record(random_range(-16, 79), random_range(-16, 79), 23,
-                                    random_range(1, 255), 1'b0));
+      wait_ready();
+      credits_enabled = 1'b1;
+      records.delete();
+      for (int n = 0; n < 12; n++) begin
+        records.push_back(make_record(random_range(-16, 79), random_range(-16, 79), 23,
+                                      random_range(1, 255), 1'b0));
+      end
+      add_tile(records);
+      wait_drained(1);
+      clear_stream();
     end
-    add_tile(records);
-    wait_drained(1);
   endtask
 
   // Only points whose kernel is cut by the tile edge carry energy at
@@ -1008,7 +1055,7 @@ module tb_part;
       "overlap_order":      begin watchdog_cycles = 60000;  test_overlap_order();      end
       "back_to_back":       begin watchdog_cycles = 100000; test_back_to_back();       end
       "reset_mid_splat":    begin watchdog_cycles = 40000;  test_reset_mid_splat();    end
-      "reset_mid_pass":     begin watchdog_cycles = 50000;  test_reset_mid_pass();     end
+      "reset_mid_pass":     begin watchdog_cycles = 90000;  test_reset_mid_pass();     end
       "nyquist":            begin watchdog_cycles = 40000;  test_nyquist();            end
       "workload":           begin watchdog_cycles = 130000; test_workload();           end
       default:              fail($sformatf("unknown test %s", test_name));
