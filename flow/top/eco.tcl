@@ -27,24 +27,27 @@ unset_dont_use [get_lib_cells $hold_cells]
 # Each repair reroutes the nets that it changed, and the rerouted wires can
 # come out longer than their estimate, so a round extracts afresh, repairs
 # what is left and routes the changed nets again. The rounds stop once setup
-# and hold are met at both corners.
+# and hold are met at both corners with no slew or capacitance violation.
+# Slew is repaired again after the timing repair, which can resize a driver
+# of a long net down (a NAND2x1 on a 100 um reset net read 0.52 ns).
 proc worst_slacks {} {
   model_partitions slow
   set setup [sta::worst_slack_cmd max]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   model_partitions fast
   set hold [sta::worst_slack_cmd min]
-  return [list [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  return [list [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
 }
 
 set out [open $report_dir/6_3_eco.rpt w]
-puts $out "round  setup (ps)  hold (ps)"
+puts $out "round  setup (ps)  hold (ps)  slew and cap pins"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
   partition_timing
-  lassign [worst_slacks] setup hold
-  puts $out [format "%5d  %10.1f  %9.1f" $round $setup $hold]
+  lassign [worst_slacks] setup hold electrical
+  puts $out [format "%5d  %10.1f  %9.1f  %17d" $round $setup $hold $electrical]
   flush $out
-  if {$setup >= 0.0 && $hold >= 0.0} {
+  if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
     break
   }
   global_route -start_incremental
@@ -53,6 +56,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   model_partitions fast
   repair_timing -hold -hold_margin $hold_margin
+  model_partitions slow
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
@@ -62,8 +67,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 if {$round > $eco_rounds} {
   extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
   partition_timing
-  lassign [worst_slacks] setup hold
-  puts $out [format "%5s  %10.1f  %9.1f" last $setup $hold]
+  lassign [worst_slacks] setup hold electrical
+  puts $out [format "%5s  %10.1f  %9.1f  %17d" last $setup $hold $electrical]
 }
 close $out
 

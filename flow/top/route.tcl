@@ -52,6 +52,8 @@ model_partitions fast
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 puts [format "route: hold repair added %.1f um2" [expr {[cell_area] - $area_setup}]]
+model_partitions slow
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/6_route_congestion.rpt

@@ -109,8 +109,8 @@ set rail_m2            {M2    0.018  -        0.54   0}
 set strap_m5           {M5    0.12   0.072    5.4    0.300}
 set strap_m6           {M6    0.288  0.096    5.4    0.513}
 set strap_m7           {M7    0.544  0.544    10.8   1.0}
-set strap_m8           {M8    1.6    1.6      10.0   2.0}
-set strap_m9           {M9    1.6    1.6      10.0   2.0}
+set strap_m8           {M8    1.6    1.6      6.4    2.0}
+set strap_m9           {M9    1.6    1.6      6.4    2.0}
 set supply_pin_layer   M9
 
 # Via cut pitches that keep the V6 and V8 arrays legal
