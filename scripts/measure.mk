@@ -133,6 +133,23 @@ clock-targets: measure-parasitics
 	    MODE=$(mode) CHECKS=$(CLOCK_CHECKS)))) \
 	exit $$failed
 
+# ----------------------------------------------------------------------------
+# Top grid drop at the partitions' pins
+# ----------------------------------------------------------------------------
+
+# The sign-off command draws each partition's power at one node, so the drop
+# of the top's upper grid under the partitions is also solved here with each
+# partition's power spread over its supply vias. It needs both sign-off runs
+# (the partition's power and the top's instance power).
+TOP_IR_DEF   ?= $(TOP_MEASURE_PNR)/6_final.def
+TOP_IR_LIMIT ?= 1.5
+
+partition-ir:
+	@mkdir -p $(MEASURE_DIR)
+	@python3 scripts/partition_ir.py $(TOP_IR_DEF) $(PART_MEASURE_PNR)/hge_part.lef signoff/hge_top_bumps.toml \
+	  $(SIGNOFF_RUNS)/hge_part/report.json $(SIGNOFF_RUNS)/hge_top/power/instances.tsv $(TOP_IR_LIMIT) \
+	  | tee $(MEASURE_DIR)/partition_ir.rpt; exit $${PIPESTATUS[0]}
+
 # Both run, so that a timing miss does not hide the clock figures.
 measure:
 	@status=0; \
@@ -140,4 +157,4 @@ measure:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-targets || status=1; \
 	exit $$status
 
-.PHONY: measure measure-parasitics measure-source measure-part-files flat-timing clock-targets
+.PHONY: measure measure-parasitics measure-source measure-part-files flat-timing clock-targets partition-ir

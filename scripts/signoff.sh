@@ -83,6 +83,7 @@ step scan         make scan-sim-part scan-sim-top THREADS="$THREADS" \
 step xcheck       make xcheck THREADS="$THREADS"
 step flat-timing  make flat-timing THREADS="$THREADS"
 step clock-targets make clock-targets THREADS="$THREADS"
+step partition-ir make partition-ir
 step layout-reports python3 scripts/layout_reports.py build/hge_part/pnr build/hge_top/pnr signoff/pending
 
 # ----------------------------------------------------------------------------
