@@ -167,6 +167,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Own checks seen to fail
 # ----------------------------------------------------------------------------
 
+# The measurements read both levels' final netlists and parasitics from their
+# sign-off runs, which a fault's copy of the project lacks unless listed.
+
 [[fault]]
 name    = "partition_turned"
 build   = "python3 tests/faults/flip_partition.py build/hge_top/pnr/4_place.def build/hge_top/pnr/4_place.def u_part0"
@@ -185,9 +188,15 @@ name    = "partition_spef_without_kernel_row_nets"
 build   = "make -f scripts/measure.mk measure-parasitics && python3 tests/faults/damage_spef.py \"$(make -s -f scripts/measure.mk measure-part-files MEASURE_CORNERS=fast | sed -n 2p)\" build/measure/faults/hge_part.spef '^kr_data'"
 command = "make -f scripts/measure.mk flat-timing MEASURE_CORNERS=fast MEASURE_PART_SPEF=build/measure/faults/hge_part.spef"
 says    = "nets across a partition edge lack parasitics"
+needs   = ["build/signoff/hge_part/layout/final.v", "build/signoff/hge_part/parasitics/SS.spef",
+           "build/signoff/hge_part/parasitics/FF.spef", "build/signoff/hge_top/layout/final.v",
+           "build/signoff/hge_top/parasitics/SS.spef", "build/signoff/hge_top/parasitics/FF.spef"]
 
 [[fault]]
 name    = "partition_cells_moved_to_slvt"
 build   = "python3 tests/faults/swap_to_slvt.py \"$(make -s -f scripts/measure.mk measure-part-files | sed -n 1p)\" build/measure/faults/hge_part_slvt.v 0.2"
 command = "make -f scripts/measure.mk clock-targets MEASURE_CORNERS=fast CLOCK_CHECKS=vt MEASURE_PART_NETLIST=build/measure/faults/hge_part_slvt.v"
 says    = "FAIL SLVT cells hge_part"
+needs   = ["build/signoff/hge_part/layout/final.v", "build/signoff/hge_part/parasitics/SS.spef",
+           "build/signoff/hge_part/parasitics/FF.spef", "build/signoff/hge_top/layout/final.v",
+           "build/signoff/hge_top/parasitics/SS.spef", "build/signoff/hge_top/parasitics/FF.spef"]
