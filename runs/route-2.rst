@@ -57,6 +57,13 @@ The other rows of the pending list had been settled by the flow and bench
 3 Results
 =========
 
+The routed partition of the second run is shown below (commit 1650442): the
+tile banks in two rows with their pins facing west into the channels, and
+the four transfer tables at the east edge.
+
+.. image:: hge_part_route.png
+   :width: 400
+
 The following table compares the two whole runs.
 
 +---------------------------+---------------+---------------+
