@@ -1138,6 +1138,27 @@ module tb_top;
     source_enable  = 1'b1;
     wait_tiles(4);
     apb_check(TILES_OUT, 32'hFFFFFFFF, 32'h4, "TILES_OUT after the restart");
+
+    // rst_n in the middle of a final pass
+    // The sink takes every beat, so the transform of partition 2 (tile 6) is
+    // streaming, not waiting for credits, when the reset comes. The round
+    // after the restart reaches partition 2 again, so a transform that kept
+    // state from the interrupted pass shows in its tile.
+    sink_period = 1;
+    for (int t = 0; t < 3; t++) begin
+      add_random_tile(10, bin_list);
+    end
+    while (beat_index < 6 * TILE_BEATS + TILE_BEATS / 2) begin
+      @(posedge clk);
+    end
+    $display("rst_n at beat %0d of tile 6", beat_index % TILE_BEATS);
+    restart_engine();
+    for (int t = 0; t < 3; t++) begin
+      add_random_tile(10, bin_list);
+    end
+    source_enable = 1'b1;
+    wait_tiles(3);
+    apb_check(TILES_OUT, 32'hFFFFFFFF, 32'h3, "TILES_OUT after the second restart");
   endtask
 
   // ==========================================================================
