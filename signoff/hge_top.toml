@@ -167,8 +167,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Own checks seen to fail
 # ----------------------------------------------------------------------------
 
-# The measurements read both levels' final netlists and parasitics from their
-# sign-off runs, which a fault's copy of the project lacks unless listed.
+# A fault's copy of the project lacks the sign-off runs' netlists and
+# parasitics, so the measurements there extract the routed layouts listed.
 
 [[fault]]
 name    = "partition_turned"
@@ -185,18 +185,16 @@ says    = "control outputs unknown after reset"
 
 [[fault]]
 name    = "partition_spef_without_kernel_row_nets"
-build   = "make -f scripts/measure.mk measure-parasitics && python3 tests/faults/damage_spef.py \"$(make -s -f scripts/measure.mk measure-part-files MEASURE_CORNERS=fast | sed -n 2p)\" build/measure/faults/hge_part.spef '^kr_data'"
-command = "make -f scripts/measure.mk flat-timing MEASURE_CORNERS=fast MEASURE_PART_SPEF=build/measure/faults/hge_part.spef"
+build   = "make -f scripts/measure.mk measure-parasitics MEASURE_CORNERS=fast && f=$(make -s -f scripts/measure.mk measure-part-files MEASURE_CORNERS=fast | sed -n 2p) && python3 tests/faults/damage_spef.py $f $f '^kr_data'"
+command = "make -f scripts/measure.mk flat-timing MEASURE_CORNERS=fast"
 says    = "nets across a partition edge lack parasitics"
-needs   = ["build/signoff/hge_part/layout/final.v", "build/signoff/hge_part/parasitics/SS.spef",
-           "build/signoff/hge_part/parasitics/FF.spef", "build/signoff/hge_top/layout/final.v",
-           "build/signoff/hge_top/parasitics/SS.spef", "build/signoff/hge_top/parasitics/FF.spef"]
+needs   = ["build/hge_part/pnr/6_route.def", "build/hge_part/pnr/6_route.v", "build/hge_part/pnr/hge_part.lef",
+           "build/hge_part/pnr/hge_part_slow.lib", "build/hge_top/pnr/6_final.def", "build/hge_top/pnr/6_final.v"]
 
 [[fault]]
 name    = "partition_cells_moved_to_slvt"
-build   = "python3 tests/faults/swap_to_slvt.py \"$(make -s -f scripts/measure.mk measure-part-files | sed -n 1p)\" build/measure/faults/hge_part_slvt.v 0.2"
-command = "make -f scripts/measure.mk clock-targets MEASURE_CORNERS=fast CLOCK_CHECKS=vt MEASURE_PART_NETLIST=build/measure/faults/hge_part_slvt.v"
+build   = "f=$(make -s -f scripts/measure.mk measure-part-files | sed -n 1p) && python3 tests/faults/swap_to_slvt.py $f $f 0.2"
+command = "make -f scripts/measure.mk clock-targets MEASURE_CORNERS=fast CLOCK_CHECKS=vt"
 says    = "FAIL SLVT cells hge_part"
-needs   = ["build/signoff/hge_part/layout/final.v", "build/signoff/hge_part/parasitics/SS.spef",
-           "build/signoff/hge_part/parasitics/FF.spef", "build/signoff/hge_top/layout/final.v",
-           "build/signoff/hge_top/parasitics/SS.spef", "build/signoff/hge_top/parasitics/FF.spef"]
+needs   = ["build/hge_part/pnr/6_route.def", "build/hge_part/pnr/6_route.v", "build/hge_part/pnr/hge_part.lef",
+           "build/hge_part/pnr/hge_part_slow.lib", "build/hge_top/pnr/6_final.def", "build/hge_top/pnr/6_final.v"]
