@@ -7,8 +7,10 @@ Chachalaca-HGE runs
 
 Each run that decided something is listed below with the stage it reached.
 Slack is at SS (0.63 V, 100 C) with 5% derates and 20 ps setup uncertainty,
-from the flow's own reports. Overflow is counted in global-route cells over
-the derated capacity, and area is standard-cell area without macros.
+and hold at FF. Rows at the stage signoff give the figures of the sign-off
+command's whole run, the others those of the flow's own reports. Overflow is
+counted in global-route cells over the derated capacity, and area is
+standard-cell area without macros.
 
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | Record     | Level and commit    | Stage    | WNS (ps)  | TNS (ps) | Hold   | Overflow  | DRC  | Area (um2)   |
@@ -25,6 +27,14 @@ the derated capacity, and area is standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | route-1    | hge_top 00c7478     | route    | +4.3      | 0        | +7.8 FF| 137 edges | 0    | 4,818        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| route-2    | hge_part e315de4    | signoff  | +14.4     | 0        | +16.2  | 0         | 0    | 8,510        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| route-2    | hge_part 1650442    | signoff  | +19.7     | 0        | +16.3  | 0         | 0    | 8,493        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| route-3    | hge_top c51004f     | signoff  | +19.2     | 0        | +5.1   | 84 edges  | 0    | 4,607        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| route-3    | hge_top 5083f72     | signoff  | +24.1     | 0        | +8.7   | 105 edges | 0    | 4,563        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -35,3 +45,10 @@ The records are:
   floorplan.
 * `route-1 <route-1.rst>`_: clock trees, routing and the first whole sign-off
   run of the partition.
+* `route-2 <route-2.rst>`_: the partition sized for 62% after the clock tree,
+  its IR drop fix and its SIGNOFF PASS.
+* `route-3 <route-3.rst>`_: the top on the signed partition, the last RTL
+  change, the ECO stage and the top's whole sign-off runs.
+
+``signoff.csv`` holds the main figures of each level's last whole run, as the
+sign-off command writes them with ``--record``.
