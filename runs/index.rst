@@ -35,6 +35,8 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | route-3    | hge_top 5083f72     | signoff  | +24.1     | 0        | +8.7   | 105 edges | 0    | 4,563        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| route-3    | hge_top 2a2fb6d     | signoff  | +24.1     | 0        | +8.7   | 105 edges | 0    | 4,563        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:

@@ -3,8 +3,10 @@ route-3: top level on the signed partition, and sign-off
 =========================================================
 
 The top level was rebuilt on the views of the signed partition (route-2) and
-taken through its whole sign-off run twice, with the flow of commits c51004f
-(first run) and 5083f72 (second run).
+taken through its whole sign-off run three times, with the flow of commits
+c51004f (first run) and 5083f72 (second and third runs; the third on commit
+2a2fb6d, with the faults and the bench of sections 4). The third gave
+SIGNOFF OPEN.
 
 1 Outline
 =========
@@ -112,6 +114,17 @@ check alone then passed 4 of 4 (commit cb803b8). One survivor of the top's
 mutation check (a reorder swap's line valid kept through reset) is caught by
 the bench since commit ec6fb16; the other six change no port at the
 specified clocks, as the commit gives.
+
+The third whole run, on the same layout, passed every check but IR drop,
+which the pending list holds open:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3102 s
+   PASS  drc          3 of 3 items passed, 3786 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 210 s
+   SIGNOFF OPEN hge_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, record
 
 5 Measurements across both levels
 =================================
