@@ -5,7 +5,7 @@ route-3: top level on the signed partition, and sign-off
 The top level was rebuilt on the views of the signed partition (route-2) and
 taken through its whole sign-off run three times, with the flow of commits
 c51004f (first run) and 5083f72 (second and third runs; the third on commit
-2a2fb6d, with the faults and the bench of sections 4). The third gave
+2a2fb6d, with the faults and the bench of section 4). The third gave
 SIGNOFF OPEN.
 
 1 Outline
