@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.020]
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_256x32 = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 23927                         # outline at RTL freeze: 149.688 x 159.840 um, 62% utilization

@@ -64,3 +64,7 @@ max = 8454                          # 1080p at 180 fields a second, 920 tiles of
 [[goal]]
 figure = "bench_points_per_tile"
 min = 270
+
+[[goal]]
+figure = "die_area_um2"
+max = 130348                        # outline at RTL freeze: 395.388 x 329.670 um (1.2:1)
