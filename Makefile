@@ -28,8 +28,10 @@ FORCE:
 
 include tools/tools.mk
 include flow/layout.mk
--include scripts/checks.mk
--include scripts/measure.mk
+include scripts/checks.mk
+include scripts/measure.mk
+include scripts/handoff.mk
+include scripts/integration.mk
 
 # ----------------------------------------------------------------------------
 # Function
@@ -46,37 +48,6 @@ bench-top:
 	  --out $(BUILD)/signoff-bench/hge_top
 
 bench: bench-part bench-top
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# What chip integration takes: the merged GDS, the abstracts, each corner's
-# Liberty, the netlists, the extracted parasitics and the constraints of both
-# levels, with a list of checksums.
-HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_FILES = $(TOP_DIR)/6_final.gds $(PART_DIR)/hge_part.gds \
-                $(TOP_DIR)/hge_top.lef $(PART_DIR)/hge_part.lef \
-                $(foreach corner,slow typical fast,$(TOP_DIR)/hge_top_$(corner).lib $(PART_DIR)/hge_part_$(corner).lib) \
-                $(TOP_DIR)/6_final.v $(PART_DIR)/6_route.v \
-                $(TOP_DIR)/6_final.spef $(PART_DIR)/6_route.spef
-
-handoff: $(HANDOFF_FILES)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
-	  $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/gds/hge_top.gds
-	cp $(PART_DIR)/hge_part.gds $(HANDOFF_DIR)/gds/hge_part.gds
-	cp $(TOP_DIR)/hge_top.lef $(PART_DIR)/hge_part.lef $(HANDOFF_DIR)/lef/
-	cp $(foreach corner,slow typical fast,$(TOP_DIR)/hge_top_$(corner).lib $(PART_DIR)/hge_part_$(corner).lib) \
-	  $(HANDOFF_DIR)/lib/
-	cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/netlist/hge_top.v
-	cp $(PART_DIR)/6_route.v $(HANDOFF_DIR)/netlist/hge_part.v
-	cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/spef/hge_top.spef
-	cp $(PART_DIR)/6_route.spef $(HANDOFF_DIR)/spef/hge_part.spef
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
-	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF_DIR)"
 
 # ----------------------------------------------------------------------------
 # Everything
