@@ -152,10 +152,268 @@ puts $report ""
 puts $report $boundary
 
 # ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+set paths_file  [measure_setting PATHS_REPORT build/measure/flat_paths_$corner.rpt]
+set reset_ports [get_ports [measure_setting RESET_PORTS {rst_n presetn}]]
+set classes     {inside_part top_to_part part_to_top inside_top crossing}
+
+# Ports and registers by level
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set reset_names [lmap port $reset_ports { get_full_name $port }]
+set data_inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] in [concat $clock_ports $reset_names]} continue
+  set port
+}]
+
+set top_registers {}
+set part_registers {}
+foreach partition $partitions {
+  dict set part_registers $partition {}
+}
+foreach cell [all_registers -cells] {
+  set level [lindex [split [get_full_name $cell] /] 0]
+  if {[dict exists $part_registers $level]} {
+    dict lappend part_registers $level $cell
+  } else {
+    lappend top_registers $cell
+  }
+}
+set all_part_registers [concat {*}[dict values $part_registers]]
+
+# Path filters
+proc clock_name {path_end property} {
+  set clock [get_property $path_end $property]
+  if {$clock eq ""} { return "" }
+  get_full_name $clock
+}
+
+proc end_name {pin} {
+  if {[get_property $pin is_port]} { return [get_full_name $pin] }
+  get_full_name [get_property $pin instance]
+}
+
+proc touches_partition {path_end} {
+  global partitions
+  foreach point [get_property $path_end points] {
+    if {[lindex [split [get_full_name [get_property $point pin]] /] 0] in $partitions} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Worst path that a filter accepts, as {slack start end start_pin end_pin}.
+# The filter is a command that takes the path end and returns 1 to keep it.
+proc worst_path {options delay filter} {
+  foreach count {20 400} {
+    set path_ends [find_timing_paths {*}$options -path_delay $delay -group_path_count $count \
+                     -endpoint_path_count 1 -sort_by_slack]
+    set worst {}
+    foreach path_end $path_ends {
+      if {![{*}$filter $path_end]} continue
+      set slack [get_property $path_end slack]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set start [get_property $path_end startpoint]
+        set end   [get_property $path_end endpoint]
+        set worst [list $slack [end_name $start] [end_name $end] $start $end]
+      }
+    }
+    if {[llength $worst] || [llength $path_ends] < $count} { return $worst }
+  }
+  return {}
+}
+
+proc same_clock {path_end} {
+  set launch [clock_name $path_end startpoint_clock]
+  expr {$launch ne "" && $launch eq [clock_name $path_end endpoint_clock]}
+}
+
+proc same_clock_in_top {path_end} {
+  expr {[same_clock $path_end] && ![touches_partition $path_end]}
+}
+
+# A crossing keeps its path only where launch and capture clocks differ, or
+# where it starts at an asynchronous reset input.
+proc crossing_path {path_end} {
+  global reset_names
+  set start [get_full_name [get_property $path_end startpoint]]
+  expr {$start in $reset_names || ![same_clock $path_end]}
+}
+
+proc crossing_kinds {} {
+  global reset_ports
+  set kinds [list "reset inputs" [list -from $reset_ports]]
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if {$launch eq $capture} continue
+      lappend kinds "[get_full_name $launch] to [get_full_name $capture]" [list -from $launch -to $capture]
+    }
+  }
+  return $kinds
+}
+
+proc worst_of {candidates} {
+  set worst {}
+  foreach candidate $candidates {
+    if {![llength $candidate]} continue
+    if {![llength $worst] || [lindex $candidate 0] < [lindex $worst 0]} {
+      set worst $candidate
+    }
+  }
+  return $worst
+}
+
+proc class_path {class delay} {
+  global partitions part_registers all_part_registers top_registers data_inputs reset_ports
+  set top_starts [concat $top_registers $data_inputs]
+  set top_ends   [concat $top_registers [all_outputs]]
+  switch $class {
+    inside_part {
+      worst_of [lmap partition $partitions {
+        set registers [dict get $part_registers $partition]
+        worst_path [list -from $registers -to $registers] $delay same_clock
+      }]
+    }
+    top_to_part {
+      worst_path [list -from $top_starts -to $all_part_registers] $delay same_clock
+    }
+    part_to_top {
+      worst_path [list -from $all_part_registers -to $top_ends] $delay same_clock
+    }
+    inside_top {
+      worst_path [list -from $top_starts -to $top_ends] $delay same_clock_in_top
+    }
+    crossing {
+      worst_of [lmap {kind options} [crossing_kinds] {
+        worst_path $options $delay crossing_path
+      }]
+    }
+  }
+}
+
+# The line of the path report that gives the required time's constraint
+proc path_constraint {text} {
+  set found ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+(max_delay|min_delay)\s*$} $line -> value kind]} {
+      set found "set_$kind $value ps"
+    } elseif {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+(clock \S+ \((rise|fall) edge\))\s*$} $line -> edge]} {
+      set found $edge
+    }
+  }
+  return $found
+}
+
+# Worst path of each class
+set class_lines {}
+set class_reports {}
+set missing_classes {}
+foreach class $classes {
+  foreach delay {max min} check {setup hold} {
+    set path [class_path $class $delay]
+    if {![llength $path]} {
+      lappend class_lines [format "PATHCLASS %-11s %-4s %-5s %s %s %s" $class $corner $check none none none]
+      if {$class eq "crossing" && $check eq "hold"} {
+        lappend class_reports "crossing $check: no path is checked. Every crossing and both reset inputs carry\
+          set_false_path -hold, and their setup side is bounded by set_max_delay -ignore_clock_latency\
+          (the crossing setup line above), ahead of a two-flop synchronizer or of data held stable while\
+          its request crosses."
+      } else {
+        lappend missing_classes "$class $check"
+        lappend class_reports "$class $check: no path found"
+      }
+      continue
+    }
+    lassign $path slack start end start_pin end_pin
+    lappend class_lines [format "PATHCLASS %-11s %-4s %-5s %.1f %s %s" $class $corner $check $slack $start $end]
+    set from [expr {[get_property $start_pin is_port] ? $start_pin : [get_property $start_pin instance]}]
+    set text [captured report_checks -from $from -to $end_pin -path_delay $delay -format full_clock \
+      -digits 1]
+    if {[string trim $text] eq "" || [string first "slack" $text] < 0} {
+      lappend missing_classes "$class $check (no report)"
+    }
+    set constraint [path_constraint $text]
+    lappend class_reports "$class $check: [format %.1f $slack] ps against $constraint\n$text"
+  }
+}
+
+# Each kind of crossing on its own
+foreach {kind options} [crossing_kinds] {
+  set path [worst_path $options max crossing_path]
+  if {![llength $path]} {
+    lappend class_reports "crossing setup, $kind: no path"
+    continue
+  }
+  lassign $path slack start end start_pin end_pin
+  set from [expr {[get_property $start_pin is_port] ? $start_pin : [get_property $start_pin instance]}]
+  set text [captured report_checks -from $from -to $end_pin -path_delay max -format full -digits 1]
+  lappend class_reports [format "crossing setup, %s: %.1f ps against %s, from %s to %s" $kind $slack \
+    [path_constraint $text] $start $end]
+}
+
+# ----------------------------------------------------------------------------
+# Partition port groups
+# ----------------------------------------------------------------------------
+
+# Register-to-register paths through each group of partition ports, over the
+# four copies.
+set port_groups [measure_setting PORT_GROUPS {kr kr_* pt pt_* smp smp_* cfg cfg_* st st_*}]
+set port_lines {}
+foreach {group pattern} $port_groups {
+  set pins {}
+  foreach partition $partitions {
+    set pins [concat $pins [get_pins -quiet $partition/$pattern]]
+  }
+  if {![llength $pins]} {
+    lappend missing_classes "port group $group (no pin matches $pattern)"
+    continue
+  }
+  foreach delay {max min} check {setup hold} {
+    set path [worst_path [list -through $pins] $delay same_clock]
+    if {![llength $path]} {
+      lappend port_lines [format "PORTPATH %-4s %-4s %-5s none" $group $corner $check]
+      lappend missing_classes "port group $group $check"
+      continue
+    }
+    lassign $path slack start end
+    lappend port_lines [format "PORTPATH %-4s %-4s %-5s %.1f" $group $corner $check $slack]
+    lappend class_reports "port group $group $check: [format %.1f $slack] ps from $start to $end"
+  }
+}
+
+# Paths report
+set paths [open $paths_file w]
+foreach line [concat $class_lines $port_lines] {
+  puts $line
+  puts $paths $line
+}
+puts $paths ""
+puts $paths "Flat timing of $top_design by path class, corner $corner, clocks $clock_mode"
+puts $paths "netlists   $top_netlist $part_netlist"
+puts $paths "parasitics $top_spef $part_spef"
+puts $paths "constraints $sdc_file"
+foreach text $class_reports {
+  puts $paths ""
+  puts $paths [string trimright $text]
+}
+close $paths
+puts "path classes in $paths_file"
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-set failed [expr {$setup_wns < 0 || $hold_wns < 0}]
+foreach missing $missing_classes {
+  puts "FLAT PATHS FAIL corner $corner: $missing"
+}
+set failed [expr {$setup_wns < 0 || $hold_wns < 0 || [llength $missing_classes] > 0}]
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
 set line [format "FLAT TIMING %s corner %s clocks %s: setup WNS %.2f ps, hold WNS %.2f ps" $verdict \
   $corner $clock_mode $setup_wns $hold_wns]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# measure.mk: flat timing and clock targets across both levels
+# measure.mk: flat timing, clock targets and H-tree across both levels
 # ----------------------------------------------------------------------------
 
 -include tools/measure_tools.mk
@@ -105,17 +105,29 @@ define flat_session
 	  PART_SPEF=$(call part_spef_used,$(2)) TOP_SPEF=$(call top_spef_used,$(2)) \
 	  CORNER=$(2) THREADS=$(THREADS) REPORT=$(MEASURE_DIR)/$(3).rpt $(4) \
 	  $(MEASURE_TIMER) $(1) > $(MEASURE_DIR)/$(3).log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|INFO|FLAT|CLOCK|MEASURE|corner|skew|no clock)' $(MEASURE_DIR)/$(3).log \
+	status=$$?; grep -E '^(PASS|FAIL|INFO|FLAT|CLOCK|MEASURE|PATHCLASS|PORTPATH|HTREE|SRAMLEAD|corner|skew|no clock)' $(MEASURE_DIR)/$(3).log \
 	  || tail -n 20 $(MEASURE_DIR)/$(3).log; \
 	[ $$status -eq 0 ] || failed=1;
 endef
 
+# Each corner also writes the worst path of every path class and partition
+# port group. The five classes times setup and hold make ten lines.
+PATH_CLASS_LINES ?= 10
+
 flat-timing: measure-parasitics
 	@test -n "$(PART_STAGE)" -a -n "$(TOP_STAGE)" || { echo "MEASURE ERROR: a level has no database"; exit 2; }
 	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/flat_paths_$(corner).rpt)
 	@echo "flat timing on hge_part $(PART_STAGE), hge_top $(TOP_STAGE), clocks $(MEASURE_CLOCKS)"
 	@failed=0; \
-	$(foreach corner,$(MEASURE_CORNERS),$(call flat_session,scripts/flat_timing.tcl,$(corner),flat_timing_$(corner),CLOCKS=$(MEASURE_CLOCKS))) \
+	$(foreach corner,$(MEASURE_CORNERS),$(call flat_session,scripts/flat_timing.tcl,$(corner),flat_timing_$(corner), \
+	  CLOCKS=$(MEASURE_CLOCKS) PATHS_REPORT=$(MEASURE_DIR)/flat_paths_$(corner).rpt)) \
+	for corner in $(MEASURE_CORNERS); do \
+	  lines=$$(grep -c '^PATHCLASS ' $(MEASURE_DIR)/flat_paths_$$corner.rpt 2>/dev/null); \
+	  if [ "$${lines:-0}" -ne $(PATH_CLASS_LINES) ]; then \
+	    echo "FLAT PATHS FAIL corner $$corner: $${lines:-0} path class lines, $(PATH_CLASS_LINES) expected"; failed=1; \
+	  fi; \
+	done; \
 	exit $$failed
 
 # A limit on clock-path slew in any constraint file adds the shift mode.
@@ -134,21 +146,51 @@ clock-targets: measure-parasitics
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# H-tree arrivals
+# ----------------------------------------------------------------------------
+
+htree-report: measure-parasitics
+	@test -n "$(PART_STAGE)" -a -n "$(TOP_STAGE)" || { echo "MEASURE ERROR: a level has no database"; exit 2; }
+	@test "$(MEASURE_CLOCKS)" = propagated || { echo "MEASURE ERROR: a level has no clock tree"; exit 2; }
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/htree_$(corner).rpt)
+	@echo "H-tree report on hge_part $(PART_STAGE), hge_top $(TOP_STAGE)"
+	@failed=0; \
+	$(foreach corner,$(MEASURE_CORNERS),$(call flat_session,scripts/htree_report.tcl,$(corner),htree_$(corner))) \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Top grid drop at the partitions' pins
 # ----------------------------------------------------------------------------
 
 # The sign-off command draws each partition's power at one node, so the drop
 # of the top's upper grid under the partitions is also solved here with each
-# partition's power spread over its supply vias. It needs both sign-off runs
-# (the partition's power and the top's instance power).
+# partition's load spread over its supply vias. The load is the top's own
+# configuration's (macro_mw.hge_part), the top's instances draw their power
+# from the top's sign-off run, and the model is compared with that run's
+# drop at the top's own cells in the spine.
 TOP_IR_DEF   ?= $(TOP_MEASURE_PNR)/6_final.def
+TOP_IR_LOAD  ?= signoff/hge_top_load.toml
 TOP_IR_LIMIT ?= 1.5
+
+partition_ir = python3 scripts/partition_ir.py $(TOP_IR_DEF) $(PART_MEASURE_PNR)/hge_part.lef \
+  signoff/hge_top_bumps.toml $(1) $(SIGNOFF_RUNS)/hge_top/power/instances.tsv $(TOP_IR_LIMIT) \
+  $(SIGNOFF_RUNS)/hge_top/ir
 
 partition-ir:
 	@mkdir -p $(MEASURE_DIR)
-	@python3 scripts/partition_ir.py $(TOP_IR_DEF) $(PART_MEASURE_PNR)/hge_part.lef signoff/hge_top_bumps.toml \
-	  $(SIGNOFF_RUNS)/hge_part/report.json $(SIGNOFF_RUNS)/hge_top/power/instances.tsv $(TOP_IR_LIMIT) \
-	  | tee $(MEASURE_DIR)/partition_ir.rpt; exit $${PIPESTATUS[0]}
+	@$(call partition_ir,$(TOP_IR_LOAD)) | tee $(MEASURE_DIR)/partition_ir.rpt; exit $${PIPESTATUS[0]}
+
+# The model must fail on a wrong load: each partition at its whole sign-off
+# power (the SRAM models' Liberty power included), the command's default.
+partition-ir-bad-load:
+	@mkdir -p $(MEASURE_DIR)
+	@python3 -c 'import json, sys; print("macro_mw.hge_part = %.3f" % json.load(open(sys.argv[1]))["figures"]["power_mw"]["value"])' \
+	  $(SIGNOFF_RUNS)/hge_part/report.json > $(MEASURE_DIR)/hge_top_load_liberty.toml
+	@$(call partition_ir,$(MEASURE_DIR)/hge_top_load_liberty.toml) > $(MEASURE_DIR)/partition_ir_bad_load.rpt; \
+	  status=$$?; grep -E '^(loads|PASS|FAIL|PARTITION)' $(MEASURE_DIR)/partition_ir_bad_load.rpt; \
+	  if [ $$status -eq 1 ]; then echo "partition-ir-bad-load: the model fails on the wrong load, as it must"; \
+	  else echo "partition-ir-bad-load: the model did not fail on the wrong load (exit $$status)"; exit 1; fi
 
 # Both run, so that a timing miss does not hide the clock figures.
 measure:
@@ -157,4 +199,5 @@ measure:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-targets || status=1; \
 	exit $$status
 
-.PHONY: measure measure-parasitics measure-source measure-part-files flat-timing clock-targets partition-ir
+.PHONY: measure measure-parasitics measure-source measure-part-files flat-timing clock-targets htree-report \
+        partition-ir partition-ir-bad-load

@@ -3,14 +3,16 @@
 # partition_ir.py: top-level grid drop at the partitions' supply pins
 # ----------------------------------------------------------------------------
 #
-# Usage: partition_ir.py DEF PART_LEF BUMPS PART_REPORT TOP_POWER LIMIT_PCT
+# Usage: partition_ir.py DEF PART_LEF BUMPS PART_LOAD TOP_POWER LIMIT_PCT [IR_DIR]
 #
 # Solves the static drop of the top's upper grid (the partitions' M6 supply
 # pins, M7, M8 and M9) from the bumps to the loads, for VDD and for VSS. Each
-# partition draws the power of its own sign-off run (power_mw in PART_REPORT),
+# partition draws the load that the top's sign-off configuration gives it
+# (macro_mw.hge_part in the generated fragment PART_LOAD),
 # spread evenly over the vias that join its M6 pins to the top's M7 straps;
-# the top's own instances draw the sum of their power in the top run's
-# instance table (TOP_POWER), spread evenly over the M6-M7 vias of the spine. The bumps' feed points (the sign-off
+# each of the top's own instances draws its power from the top run's
+# instance table (TOP_POWER) at the spine's M6-M7 via nearest to it, and a
+# macro over the vias under its outline. The bumps' feed points (the sign-off
 # configuration fragment BUMPS) hold the supply. Straps and vias are read from
 # the routed DEF, pins from the partition's LEF; sheet and via resistances
 # come from the platform's RC settings and the flow's M8 and M9 values.
@@ -19,8 +21,14 @@
 # modelled here: the partition's sign-off run holds its own share. Prints the
 # worst drop at the partition pins and over the grid, and exits 1 when either
 # exceeds LIMIT_PCT of the supply.
+#
+# With IR_DIR, the sign-off command's ir folder of the same top run, the model
+# is compared with the command where both apply: at the top's own cells in
+# the spine, well away from the partitions, whose power the command draws at
+# one node each. The model's drop at the nearest spine via must lie within
+# COMPARE_TOLERANCE_MV of the command's drop at the cell; the command's part
+# below M6 (the spine's rails, a fraction of a millivolt) is in that allowance.
 
-import json
 import re
 import sys
 
@@ -30,6 +38,13 @@ VDD_VOLTS = 0.7
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 LAYERS = ["M6", "M7", "M8", "M9"]
 VIA_BELOW = {"M6": None, "M7": "V6", "M8": "V7", "M9": "V8"}
+
+# Comparison with the sign-off command: cells this far from a partition's
+# outline are left out, and the drops may differ by this much
+COMPARE_KEEPOUT = 20.0
+COMPARE_TOLERANCE_MV = 1.0
+COMPARE_MEAN_MV = (-1.0, 0.5)
+COMPARE_PERCENTILE = 90
 
 
 def fail(message):
@@ -173,34 +188,101 @@ def read_bumps(path, net):
     return points
 
 
-def read_part_power(path):
+def read_part_load(path):
     try:
-        figures = json.load(open(path))["figures"]
-    except (OSError, ValueError, KeyError) as error:
-        fail("no figures in %s (%s)" % (path, error))
-    if "power_mw" not in figures:
-        fail("no power_mw in " + path)
-    return float(figures["power_mw"])
+        text = open(path).read()
+    except OSError as error:
+        fail("no partition load %s (%s)" % (path, error))
+    match = re.search(r"^macro_mw\.hge_part\s*=\s*([\d.]+)\s*$", text, re.M)
+    if not match:
+        fail("no macro_mw.hge_part in " + path)
+    return float(match.group(1))
 
 
-def read_top_power(path):
+def read_command_voltages(ir_dir, net, parts, part_size):
+    """The command's cell terminals outside the partitions' keep-out, as (x, y, drop)."""
+    path = "%s/%s.voltage.csv" % (ir_dir, net)
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail("no voltage table %s (%s)" % (path, error))
+    if not lines or lines[0].split(",") != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+        fail("unexpected header in " + path)
+    width, height = part_size
+    cells = []
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 6:
+            fail("unparsed line in %s: %s" % (path, line))
+        x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
+        near = any(x0 - COMPARE_KEEPOUT <= x <= x0 + width + COMPARE_KEEPOUT and
+                   y0 - COMPARE_KEEPOUT <= y <= y0 + height + COMPARE_KEEPOUT
+                   for _, x0, y0, _ in parts)
+        if near:
+            continue
+        drop = VDD_VOLTS - volts if net == "VDD" else volts
+        cells.append((x, y, drop))
+    if not cells:
+        fail("no cell terminal of %s outside the partitions in %s" % (net, path))
+    return cells
+
+
+def macro_size(master):
+    """A macro's outline (um) from its LEF in the platform, or None for a standard cell."""
+    try:
+        text = open("%s/lef/%s.lef" % (PLATFORM, master)).read()
+    except OSError:
+        return None
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", text)
+    if not size:
+        fail("no SIZE in the LEF of " + master)
+    return float(size.group(1)), float(size.group(2))
+
+
+def read_top_loads(path, def_path):
+    """Each top instance's power (mW) with its origin, and its far corner if it is a macro."""
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         fail("no instance power table %s (%s)" % (path, error))
     header = lines[0].split("\t") if lines else []
-    if "cell" not in header or "total_w" not in header:
+    if "instance" not in header or "cell" not in header or "total_w" not in header:
         fail("unexpected header in " + path)
-    cell = header.index("cell")
-    total = header.index("total_w")
-    watts = 0.0
+    name_at = header.index("instance")
+    cell_at = header.index("cell")
+    total_at = header.index("total_w")
+    powers = {}
     for line in lines[1:]:
         fields = line.split("\t")
         if len(fields) != len(header):
             fail("unparsed line in %s: %s" % (path, line))
-        if fields[cell] != "hge_part":
-            watts += float(fields[total])
-    return watts * 1000.0
+        if fields[cell_at] != "hge_part" and float(fields[total_at]) > 0.0:
+            powers[fields[name_at]] = float(fields[total_at]) * 1000.0
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    loads = []
+    placed = set()
+    sizes = {}
+    for name, master, x, y, orient in re.findall(
+            r"\n    - (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text):
+        name = name.replace("\\", "")
+        if name not in powers:
+            continue
+        x, y = float(x) / units, float(y) / units
+        if master not in sizes:
+            sizes[master] = macro_size(master)
+        if sizes[master]:
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            loads.append((x, y, powers[name], x + width, y + height))
+        else:
+            loads.append((x, y, powers[name], None, None))
+        placed.add(name)
+    missing = len(powers) - len(placed)
+    if missing:
+        fail("%d instances of %s are not placed in %s" % (missing, path, def_path))
+    return loads
 
 
 # ----------------------------------------------------------------------------
@@ -210,6 +292,7 @@ def read_top_power(path):
 class Network:
     def __init__(self):
         self.nodes = {}
+        self.key_of = []
         self.on_shape = {}
         self.branches = []
 
@@ -217,12 +300,19 @@ class Network:
         key = (shape, round(position, 4))
         if key not in self.nodes:
             self.nodes[key] = len(self.nodes)
+            self.key_of.append(key)
             self.on_shape.setdefault(shape, []).append((position, self.nodes[key]))
         return self.nodes[key]
 
     def connect(self, first, second, ohms):
         if first != second:
             self.branches.append((first, second, max(ohms, 1e-6)))
+
+
+def network_position(shapes, network, node):
+    shape, position = network.key_of[node]
+    layer, direction, x1, y1, x2, y2 = shapes[shape]
+    return ((x1 + x2) / 2, position) if direction == "v" else (position, (y1 + y2) / 2)
 
 
 def containing(shapes, layer, x, y):
@@ -290,7 +380,7 @@ def solve(count, branches, fixed, loads):
     return result
 
 
-def analyse(net, parts, shapes, vias, part_size, pins, bumps, sheet, via_ohms, part_amps, top_amps):
+def analyse(net, parts, shapes, vias, part_size, pins, bumps, sheet, via_ohms, part_amps, top_loads):
     network = Network()
     width, height = part_size
     shapes = list(shapes)
@@ -346,11 +436,28 @@ def analyse(net, parts, shapes, vias, part_size, pins, bumps, sheet, via_ohms, p
             fail("no via reaches the %s pins of %s" % (net, part[0]))
         for node in nodes:
             loads[node] = loads.get(node, 0.0) + part_amps / len(nodes)
-    if top_amps > 0.0:
+    if top_loads:
         if not spine_vias:
             fail("no M6-M7 via of %s in the spine" % net)
-        for node in spine_vias:
-            loads[node] = loads.get(node, 0.0) + top_amps / len(spine_vias)
+        positions = numpy.array([network_position(shapes, network, node) for node in spine_vias])
+        cells = []
+        for x1, y1, milliwatts, x2, y2 in top_loads:
+            inside = [] if x2 is None else numpy.nonzero(
+                (positions[:, 0] >= x1) & (positions[:, 0] <= x2) &
+                (positions[:, 1] >= y1) & (positions[:, 1] <= y2))[0]
+            if len(inside):
+                for index in inside:
+                    node = spine_vias[int(index)]
+                    loads[node] = loads.get(node, 0.0) + milliwatts / len(inside) / 1000.0 / VDD_VOLTS
+            else:
+                cells.append((x1, y1, milliwatts))
+        for start in range(0, len(cells), 2000):
+            chunk = numpy.array(cells[start:start + 2000])
+            distance = ((chunk[:, 0:1] - positions[None, :, 0]) ** 2 +
+                        (chunk[:, 1:2] - positions[None, :, 1]) ** 2)
+            for nearest, milliwatts in zip(numpy.argmin(distance, axis=1), chunk[:, 2]):
+                node = spine_vias[int(nearest)]
+                loads[node] = loads.get(node, 0.0) + milliwatts / 1000.0 / VDD_VOLTS
 
     drop = solve(len(network.nodes), network.branches, fixed, loads)
     where = {}
@@ -364,17 +471,43 @@ def analyse(net, parts, shapes, vias, part_size, pins, bumps, sheet, via_ohms, p
     for part in parts:
         node = max(part_vias[part[0]], key=lambda candidate: drop[candidate])
         worst_part[part[0]] = (float(drop[node]), where[node])
-    return worst_part, float(drop.max()), len(network.nodes), unplaced
+    spine = [(where[node][0], where[node][1], float(drop[node])) for node in spine_vias]
+    return worst_part, float(drop.max()), len(network.nodes), unplaced, spine
+
+
+def compare(net, cells, spine):
+    """The model's drop at the nearest spine via against the command's at each cell."""
+    points = numpy.array([(x, y) for x, y, _ in spine])
+    model = numpy.array([drop for _, _, drop in spine])
+    differences = []
+    for x, y, command_drop in cells:
+        nearest = int(numpy.argmin((points[:, 0] - x) ** 2 + (points[:, 1] - y) ** 2))
+        differences.append(model[nearest] - command_drop)
+    differences = numpy.array(differences) * 1000.0
+    spread = numpy.abs(differences)
+    mean = float(differences.mean())
+    typical = float(numpy.percentile(spread, COMPARE_PERCENTILE))
+    command_worst = max(drop for _, _, drop in cells) * 1000.0
+    low, high = COMPARE_MEAN_MV
+    verdict = "PASS" if low <= mean <= high and typical <= COMPARE_TOLERANCE_MV else "FAIL"
+    print("%s %s  model against the command at %d spine cells: mean %+.2f mV (%+.1f to %+.1f), "
+          "%d%% within %.2f mV (at most %.1f), worst %.2f mV; command's worst there %.2f mV, "
+          "model's worst spine via %.2f mV"
+          % (verdict, net, len(cells), mean, low, high, COMPARE_PERCENTILE, typical,
+             COMPARE_TOLERANCE_MV, float(spread.max()), command_worst, float(model.max()) * 1000.0))
+    return verdict == "PASS"
 
 
 def main():
-    if len(sys.argv) != 7:
-        print("usage: partition_ir.py DEF PART_LEF BUMPS PART_REPORT TOP_POWER LIMIT_PCT")
+    if len(sys.argv) not in (7, 8):
+        print("usage: partition_ir.py DEF PART_LEF BUMPS PART_LOAD TOP_POWER LIMIT_PCT [IR_DIR]")
         sys.exit(2)
-    def_path, lef_path, bumps_path, part_report, top_power = sys.argv[1:6]
+    def_path, lef_path, bumps_path, part_load, top_power = sys.argv[1:6]
     limit = float(sys.argv[6])
-    part_mw = read_part_power(part_report)
-    top_mw = read_top_power(top_power)
+    ir_dir = sys.argv[7] if len(sys.argv) == 8 else None
+    part_mw = read_part_load(part_load)
+    top_loads = read_top_loads(top_power, def_path)
+    top_mw = sum(load[2] for load in top_loads)
     if part_mw <= 0.0 or top_mw <= 0.0 or limit <= 0.0:
         fail("powers and limit must be positive")
     print("loads: %.1f mW a partition, %.1f mW of the top's own instances" % (part_mw, top_mw))
@@ -386,9 +519,9 @@ def main():
         if net not in nets:
             fail("no special net " + net)
         stripes, vias = nets[net]
-        worst_part, worst, count, unplaced = analyse(
+        worst_part, worst, count, unplaced, spine = analyse(
             net, parts, stripes, vias, (width, height), pins, read_bumps(bumps_path, net),
-            sheet, via_ohms, part_mw / 1000.0 / VDD_VOLTS, top_mw / 1000.0 / VDD_VOLTS)
+            sheet, via_ohms, part_mw / 1000.0 / VDD_VOLTS, top_loads)
         for name in sorted(worst_part):
             drop, (x, y) = worst_part[name]
             print("%s %-8s pins  %6.2f mV  %5.2f %%  at (%.1f, %.1f)" % (
@@ -399,6 +532,8 @@ def main():
             status = 1
         print("%s %s  worst at partition pins %.2f %%, over the grid %.2f %% (limit %.2f %%), %d nodes, %d vias off the model"
               % (verdict, net, 100.0 * pin_worst / VDD_VOLTS, 100.0 * worst / VDD_VOLTS, limit, count, unplaced))
+        if ir_dir and not compare(net, read_command_voltages(ir_dir, net, parts, (width, height)), spine):
+            status = 1
     print("PARTITION IR %s" % ("PASS" if status == 0 else "FAIL"))
     sys.exit(status)
 

@@ -2,7 +2,7 @@
 # hge_top.toml: sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = ["signoff/hge_top.limits.toml", "signoff/hge_top_bumps.toml"]
+include = ["signoff/hge_top.limits.toml", "signoff/hge_top_bumps.toml", "signoff/hge_top_load.toml"]
 design  = "designs/hge_top.json"
 patience = 3
 
