@@ -40,7 +40,7 @@ $(TOP_DIR)/4_place.png: $(call sig,flow/image.tcl) $(TOP_DIR)/4_place.def
 	  > $(TOP_DIR)/image.log 2>&1 || (tail -20 $(TOP_DIR)/image.log; false)
 
 # The tree and routing stages time both corners in one session.
-TOP_CORNERS = flow/top/corners.tcl flow/top/clock_procs.tcl $(PART_DIR)/hge_part_fast.lib
+TOP_CORNERS = $(call sig,flow/top/corners.tcl flow/top/clock_procs.tcl) $(PART_DIR)/hge_part_fast.lib
 
 $(TOP_DIR)/5_1_htree.odb: $(call sig,flow/top/htree.tcl flow/top/corners.tcl flow/top/clock_procs.tcl) \
                           $(TOP_DIR)/4_place.odb $(TOP_CORNERS)

@@ -26,6 +26,34 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 
 # ----------------------------------------------------------------------------
+# Kernel store gap
+# ----------------------------------------------------------------------------
+
+# The gap between the stacked kernel macros is a routing path from the
+# channel to the partitions' pins. Cells that the placer put there congested
+# it, so a soft blockage keeps them out.
+set block [ord::get_db_block]
+set kernel_boxes {}
+foreach inst [instances_of_master $kernel_master] {
+  set box [$inst getBBox]
+  lappend kernel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set west   [tcl::mathfunc::min {*}[lmap box $kernel_boxes {lindex $box 0}]]
+set east   [tcl::mathfunc::max {*}[lmap box $kernel_boxes {lindex $box 2}]]
+set bottom [tcl::mathfunc::min {*}[lmap box $kernel_boxes {lindex $box 1}]]
+set top    [tcl::mathfunc::max {*}[lmap box $kernel_boxes {lindex $box 3}]]
+set gap_low  $top
+set gap_high $bottom
+foreach box $kernel_boxes {
+  if {[lindex $box 3] < ($bottom + $top) / 2} {
+    set gap_low [expr {min($gap_low, [lindex $box 3])}]
+  } else {
+    set gap_high [expr {max($gap_high, [lindex $box 1])}]
+  }
+}
+[odb::dbBlockage_create $block $west $gap_low $east $gap_high] setSoft
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

@@ -41,8 +41,8 @@ set partition_orients  {MY R0}
 
 # Kernel store: 2 x 2 at the die centre, pins facing the channel between columns
 set kernel_master      fakeram7_256x256
-set kernel_channel     13.5
-set kernel_stack_gap   4.0
+set kernel_channel     19.5
+set kernel_stack_gap   10.0
 set kernel_orients     {MY R0}
 
 # Source FIFOs: one beside each partition's spine edge, pins toward the spine centre
