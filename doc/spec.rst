@@ -11,7 +11,8 @@ for each eye. It receives point sources sorted by 64 x 64 tile, splats a
 zone-plate kernel for every point into a tile buffer, propagates the tile with
 the angular-spectrum method, and sends the phase of the tile's central 48 x 48
 samples to the display pipeline. The engine is implemented in ASAP7 at 1.4 GHz
-and holds about 310,000 cells and 88 SRAM macros.
+and holds about 209,000 synthesized cells (about 249,000 once placed, with
+the clock trees, buffers and repair) and 88 SRAM macros.
 
 The design has two levels. The top level ``hge_top`` contains the input
 distributor, the kernel store, the APB port, the frame registers and the output
@@ -685,9 +686,15 @@ band, next to the kernel pins, and the FFT, the multiply and the pass
 sequencer take the east band.
 
 The kernel store is a 2 x 2 block of 33.25 x 84 um macros in the spine. Its
-left column is mirrored so that every pin edge faces the 13.5 um channel
-between the columns (80 - 2 x 33.25), from which the shared row register feeds
-the kernel bus to both sides. The source FIFOs (16.72 x 42 um) stand below and
+left column is mirrored so that every pin edge faces the 19.5 um channel
+between the columns, from which the shared row register feeds the kernel bus
+to both sides, and the two rows stand 10 um apart. The channel carries the
+macros' read and write data and the kernel bus to the port registers below
+and above the block, and its two mouths are where global routing is
+tightest. At 13.5 um with the rows 4 um apart, 105 gcell edges overflowed;
+the wider channel and gap, with the gap kept free of cells, bring this to
+about 25 (run record route-4). The 5 um left between each column and
+the partitions carries the kernel pins' wires behind the macros. The source FIFOs (16.72 x 42 um) stand below and
 above the kernel block, each beside the spine edge of its partition, with
 their pins toward the spine center. Every macro blocks M1 to M4 only, so the
 clock bars on M6 and M7 and the power straps pass over them.
@@ -715,19 +722,21 @@ channel of the kernel block, and two M6 bars at y = 80 and y = 250 end at the
 four partition clock pins. The top's own flops and SRAMs hang on local trees
 below taps on these bars, delayed to match the partitions' sinks.
 
-The clock budgets at SS are given in the following table.
+The clock budgets at SS are given in the following table, beside the
+figures measured flat over both levels at SS and FF in the sign-off runs of
+commit 61a8673.
 
-================================================  ================================
-Item                                              Figure
-================================================  ================================
-Clock pin to a partition tap (H-tree)             about 170 ps
-Partition tap to its sinks                        about 300 ps
-Insertion delay to every flop and SRAM clock pin  at most 640 ps (470 ps planned)
-Skew over both levels                             at most 120 ps
-Spread of the four partition taps                 at most 15 ps
-Hold margin on port paths                         about 40 ps
-SRAM clock pin ahead of its driving registers     about 40 ps
-================================================  ================================
+================================================  ================================  ============================  ============================
+Item                                              Planned (SS)                      Measured at SS                Measured at FF
+================================================  ================================  ============================  ============================
+Clock pin to a partition tap (H-tree)             about 170 ps                      254.5 to 258.7 ps             162.6 to 165.6 ps
+Partition tap to its sinks                        about 300 ps                      172.2 to 249.4 ps             101.9 to 154.7 ps
+Insertion delay to every flop and SRAM clock pin  at most 640 ps (470 ps planned)   426.7 to 524.8 ps             251.7 to 320.2 ps
+Skew over both levels                             at most 120 ps                    98.1 ps                       68.5 ps
+Spread of the four partition taps                 at most 15 ps                     4.3 ps                        3.0 ps
+Hold margin on port paths                         about 40 ps                       125.7 ps                      84.3 ps
+SRAM clock pin ahead of its driving registers     about 40 ps                       -23.4 to 53.7 ps, mean 34.5   -15.7 to 31.6 ps, mean 20.1
+================================================  ================================  ============================  ============================
 
 Port paths between the levels diverge below the bar ends. With about 300 ps of
 divergent tree on each side, a 5% derate makes the launch 15 ps early and the
@@ -743,6 +752,19 @@ drive it and arrives about 40 ps before them, which removes most of these
 buffers and gives the SRAM read paths 40 ps more. The hold buffer area at each
 level (SRAM inputs, ports and scan) is measured after the first clock tree,
 recorded in runs/, and must stay under 7% of cell area.
+
+Each measured arrival is the late arrival of the rising edge, with the 5%
+derate and each level's extracted parasitics. The hold margin on port paths is
+the worst hold slack of the register paths through the partition ports, after
+derate and uncertainty. The SRAM lead is the mean arrival at the clock pins of
+the registers that drive an SRAM's inputs, less the arrival at its own clock
+pin.
+
+The H-tree takes about 85 ps more than planned at SS and the partition's own
+tree 50 to 130 ps less, so the insertion delay stays under its cap. The SRAM
+clock pins are matched at SS, so their lead shrinks at FF. Bank 10 of every
+partition is clocked after its registers (23.4 ps at SS), although hold into it
+is met.
 
 9 Power
 =======
@@ -761,9 +783,10 @@ Top         M8, M9   Straps fed from the supply bumps
 The supply comes from a flip-chip array with one VDD and one VSS bump in every
 40 x 40 um cell, and the IR analysis is fed at those bump footprints only. The
 static drop limit of 2.5% a rail is shared out because the drops of the two
-levels add. A partition is allowed 1.0% (6.3 mV at 0.63 V) and the top 1.5%
-(9.45 mV), since the partition's M1 and M2 rails are the most resistive part of
-the path.
+levels add. A partition is allowed 1.0% and the top 1.5%, since the
+partition's M1 and M2 rails are the most resistive part of the path. The
+analysis runs at the typical corner, so these are 7.0 mV and 10.5 mV of the
+0.7 V supply.
 
 The IR analysis uses the following macro powers.
 
@@ -777,37 +800,69 @@ Macro                     Power each  Count  Total
 All                                   88     125.6 mW
 ========================  ==========  =====  =========
 
-In the top level's IR analysis each partition loads its power pins with its
-full power as found by the partition's own sign-off. That figure is not yet
-known and is taken from the first partition power run, recorded in runs/.
+The SRAM models' Liberty files give more power than these figures, so each
+level's analysis uses one rule. A partition's own analysis counts each SRAM
+at its model's Liberty power plus the figure above, which is the conservative
+case for the partition's grid. At the top, a partition loads its power pins
+with its sign-off run's cell power (``power_mw`` less ``macro_power_mw``) plus
+its 20 SRAMs at the figures above (16 x 1.5 mW + 4 x 0.8 mW = 27.2 mW). The
+top's sign-off configuration carries that load as ``power.macro_mw.hge_part``
+in a fragment that a script writes from the partition's report, and the
+sign-off flow fails when the fragment no longer matches the partition's
+report. The top's own SRAMs count at the figures above.
+
+The measured powers are given in the following table.
+
+====================================  =========  ========================
+Figure                                Power      Run
+====================================  =========  ========================
+Partition, sign-off ``power_mw``      190.7 mW   route-2
+Partition SRAMs at Liberty            157.9 mW   route-2
+Partition cell power                  32.8 mW    route-2
+Partition load at the top             60.0 mW    route-2
+====================================  =========  ========================
 
 10 Size
 =======
 
-The cell estimates at 16 lanes are given in the following table.
+The cell counts of each unit after synthesis at 16 lanes are given in the
+following table beside the plan's estimates. The counts come from the
+synthesis of the frozen RTL (commit 61a8673) and exclude the SRAM macros. A
+shared module of the top (the FIFO's memory wrapper, the clock gates and the
+synchronizers) is counted in the glue.
 
-====================  ========
-Part                  Cells
-====================  ========
-Lanes (16)            13,000
-Crossbar              11,000
-Bank units            10,000
-FFT                   15,000
-Transfer multiply     5,000
-Control and ports     4,000
-Buffers and repair    12,000
-Partition             70,000
-Top level             28,000
-====================  ========
+=======================  ========  ========
+Unit                     Estimate  Measured
+=======================  ========  ========
+Lanes (16)               13,000    7,954
+Crossbar                 11,000    41
+Bank units (16)          10,000    9,757
+FFT                      15,000    18,400
+Transfer multiply        5,000     4,308
+Point unit                         1,810
+Pass sequencer                     1,175
+Configuration and glue             2,705
+Control and ports        4,000
+Buffers and repair       12,000
+Partition                70,000    46,150
+Output path and CORDIC             14,646
+Kernel store                       3,421
+Source FIFOs (4)                   2,315
+Registers and APB                  1,653
+Source distributor                 643
+Reset and glue                     1,839
+Top level                28,000    24,517
+=======================  ========  ========
 
-The four partitions and the top give about 308,000 cells. The locked ``cells``
-limit of each level is a ceiling at twice its estimate. Trial synthesis counts
-the cells, and ``LANES`` is then set to the legal value (4, 8 or 16) that brings
-the design nearest its planned size, provided that no level exceeds about
-110,000 synthesized cells, which is what sign-off can run on the team's
-machine. At 4 lanes a partition falls to about 40,000 cells. If ``LANES`` falls
-below 16, the throughput figures of section 11 are derived again for it. The
-counts are measured at the first synthesis and recorded in runs/.
+The crossbar is a set of select terms that synthesis merges into the bank
+units, so its cells are counted there. Buffers and repair are added by the
+layout: the routed partition holds 54,395 placed cells and the routed top
+31,052 (sign-off runs route-2 and route-3). The four partitions and the top
+thus give 209,117 synthesized cells, against the plan's estimate of about
+308,000, and about 249,000 placed cells. ``LANES`` is at its maximum of 16,
+so the design is not brought nearer the estimate: neither padding nor a cut
+in function would serve it. The locked ``cells`` limit of each level is a
+ceiling at twice its estimate and holds with room.
 
 11 Throughput
 =============
