@@ -6,6 +6,7 @@
 SHELL         := /bin/bash
 BUILD         ?= build
 THREADS       ?= 4
+RUN_NAME      ?= signoff
 SIGNOFF       ?= signoff
 
 # ----------------------------------------------------------------------------
@@ -59,8 +60,9 @@ ci:
 	bash scripts/ci.sh
 
 # Rebuilds every level to GDS, runs the sign-off command at each level and the
-# project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
+# RUN_NAME names the run in the datasheet's generated figures.
 signoff:
-	THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
+	THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" RUN_NAME="$(RUN_NAME)" bash scripts/signoff.sh
 
 .PHONY: all bench bench-part bench-top ci handoff signoff FORCE

@@ -54,6 +54,7 @@ step xcheck       make xcheck THREADS=$THREADS
 
 step synth        make synth THREADS=$THREADS
 step equiv        make equiv THREADS=$THREADS
+step port-budgets make check-port-budgets THREADS=$THREADS
 step layout-part  make part-layout THREADS=$THREADS
 step layout-top   make top-layout THREADS=$THREADS
 
