@@ -176,3 +176,150 @@ The findings and their fixes are given in the following table.
 |      | reach the store while a tile was     |          |                                      |                            |
 |      | starting.                            |          |                                      |                            |
 +------+--------------------------------------+----------+--------------------------------------+----------------------------+
+
+2 Test plan: resets
+===================
+
+The reset cases are tested in the top-level testbench ``tb_top``, each inside
+one of its runs. Every run starts from a random state
+(``+verilator+rand+reset+2``), and every reset pulse lasts the minimum of 4
+``pclk`` periods, which is 40 ns at 100 MHz and 80 ns where the testbench runs
+``pclk`` at 50 MHz. A step sweep repeats one kernel access with the reset
+falling one ``clk`` period (0.714 ns) later at each step, from the ``pclk``
+edge before the setup edge to two ``pclk`` cycles after the normal completion,
+so it reaches every cycle of the request and acknowledge handshake on both
+sides. After each step the word is read back, and the response is checked
+against the effect as the Chachalaca-HGE interface, section 8, gives it. A
+write must complete with ``pslverr`` exactly when it was not taken, and a
+write let through by one step must be taken at every later step.
+
+The cases and their results in the sign-off bench are given in the following
+table. The test is named by its run (``+test=``) and the part of that run.
+
++----+---------------------------+---------------------------------------------------------+--------+
+| No | Case                      | Test                                                    | Result |
++====+===========================+=========================================================+========+
+| 1  | ``rst_n`` alone in        | ``reset_streams``: ``rst_n`` while records and beats    | pass   |
+|    | mid-traffic               | move, and again in the middle of a final pass. No beat  |        |
+|    |                           | moves from the fourth ``clk`` edge, the partial tile is |        |
+|    |                           | dropped, and the tiles after the restart match the      |        |
+|    |                           | model                                                   |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 2  | ``presetn`` alone in      | ``presetn_sweep``: ``presetn`` while a tile streams,    | pass   |
+|    | mid-traffic               | which then completes unchanged with ``RUN`` kept, and   |        |
+|    |                           | ``presetn`` in every cycle of APB transfers (case 11)   |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 3  | Access in the first cycle | ``apb_reset_sweep +access=write``, first-write sweep: a | pass   |
+|    | after ``rst_n`` ends      | kernel write with its setup cycle 0 to 7 ``pclk``       |        |
+|    |                           | cycles after the rise, at two phases (2 of 16 refused). |        |
+|    |                           | The read back after every ``rst_n`` step of case 10     |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 4  | Access in the first cycle | ``presetn_sweep``: a ``CTRL`` read right after each of  | pass   |
+|    | after ``presetn`` ends    | 12 pulses, and a kernel read after each of the 270      |        |
+|    |                           | steps of case 11, each of which must complete OKAY. A   |        |
+|    |                           | write held off by the reset starts after it and is      |        |
+|    |                           | taken                                                   |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 5  | ``rst_n`` alone at its    | Every ``rst_n`` pulse of ``apb_reset_sweep``,           | pass   |
+|    | minimum length            | ``reset_streams`` and ``frame_registers`` (40 ns, and   |        |
+|    |                           | 80 ns at 50 MHz)                                        |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 6  | ``presetn`` alone at its  | Every ``presetn`` pulse of ``presetn_sweep`` (40 ns)    | pass   |
+|    | minimum length            |                                                         |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 7  | Both at their minimum     | Power-up of every run except ``reset_streams`` and      | pass   |
+|    | length together           | ``presetn_sweep``, both low for 40 ns and released      |        |
+|    |                           | together. ``apb_reset_sweep +access=write``: both       |        |
+|    |                           | together in the first access cycle of a kernel write,   |        |
+|    |                           | and stepped through a kernel write (114 steps)          |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 8  | ``rst_n`` from a random   | ``reset_streams`` power-up: ``presetn`` released at     | pass   |
+|    | start state               | 40 ns, ``rst_n`` held to 240 ns. A kernel write and a   |        |
+|    |                           | ``CTRL`` read end with ``pslverr``, the write has no    |        |
+|    |                           | effect, and the first read after ``rst_n`` completes    |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 9  | ``presetn`` from a random | ``presetn_sweep`` power-up: ``rst_n`` released at       | pass   |
+|    | start state               | 40 ns, ``presetn`` held to 240 ns. A ``CTRL`` write     |        |
+|    |                           | held for 10 ``pclk`` cycles sees ``pready`` and         |        |
+|    |                           | ``pslverr`` low and has no effect, ``s_axis_tready``    |        |
+|    |                           | stays low, and the first access after ``presetn``       |        |
+|    |                           | completes                                               |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 10 | ``rst_n`` in each cycle   | ``apb_reset_sweep``, both runs: ``rst_n`` in each       | pass   |
+|    | of a transfer between the | ``pclk`` cycle from 4 before the setup edge to 1 after  |        |
+|    | clocks                    | completion at three phases (the write's first access    |        |
+|    |                           | cycle in 0.25 ns steps), and step sweeps over a kernel  |        |
+|    |                           | write (114 steps) and read (156 steps). With ``pclk`` at|        |
+|    |                           | 50 MHz, a step sweep over the cycles in which the write |        |
+|    |                           | is carried out (58 steps)                               |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 11 | ``presetn`` in each cycle | ``presetn_sweep``: ``presetn`` in each ``pclk`` cycle   | pass   |
+|    | of a transfer between the | of a ``CTRL`` write, and step sweeps over a kernel      |        |
+|    | clocks                    | write (114 steps), which the ``clk`` side takes before  |        |
+|    |                           | it carries it out, and a kernel read (156 steps)        |        |
++----+---------------------------+---------------------------------------------------------+--------+
+| 12 | Both in each cycle of a   | ``apb_reset_sweep +access=write``: both resets stepped  | pass   |
+|    | transfer between the      | through a kernel write (114 steps)                      |        |
+|    | clocks                    |                                                         |        |
++----+---------------------------+---------------------------------------------------------+--------+
+
+The 50 MHz part runs ``pclk`` below its 100 MHz rating. There the acknowledge
+of a write carried out just before ``rst_n`` must be held for more than one
+``pclk`` period to be seen, which at 100 MHz a hold of 15 ``clk`` cycles would
+already give. Case 9 shows the APB side's behaviour in reset only for an
+access that the master holds, because the testbench's master, like the rest
+of the bus, drops a transfer when it sees ``presetn`` low.
+
+3 Surviving mutants of the top level
+====================================
+
+The sign-off mutation check of ``hge_top`` left seven mutants that no test
+caught and that its own proof did not decide. Two are now caught by the reset
+tests of section 2. Three are shown by a proof to change no port of
+``hge_top``, and two remain survivors. The proofs are k-induction on a miter of
+the original module and a mutated copy that a script makes from the RTL at
+each run, with SBY and ``smtbmc z3``, from a start of zeros. They run as the
+make target ``mutant-proofs-top`` (``formal/top.mk``), which fails unless every
+proof ends in PASS. The outcome for each mutant is given in the following
+table, with the numbers that the check gives.
+
++-----+--------------------------------+-------------------------------------------------------------+
+| No  | Mutant                         | Outcome                                                     |
++=====+================================+=============================================================+
+| 2   | ``hge_apb.sv`` line 117,       | Proven, ``apb_m2`` (under 1 s). The bit is forced only in   |
+|     | ``hold_addr[8]`` forced to 1   | ``P_IDLE`` without ``psel``, when the request has been low  |
+|     | while idle without ``psel``    | since before the last ``pclk`` edge, and the next setup     |
+|     |                                | cycle loads it again before any request. The proof assumes  |
+|     |                                | that ``clk`` rises at least 3 times in a ``pclk`` period    |
+|     |                                | and never with ``pclk``. With both clocks free the mutant   |
+|     |                                | changes ``cmd_addr``, so no clock-free proof exists         |
++-----+--------------------------------+-------------------------------------------------------------+
+| 12  | ``hge_cordic.sv`` line 116,    | Proven, ``cordic_m12`` (12 s). ``x_down`` is selected only  |
+|     | bit 17 of ``y[7]`` forced to 1 | while ``y[7]`` is negative, and y stays within -32768 to    |
+|     | in ``x_down``                  | 32768 at every stage, so the bit is then already 1          |
++-----+--------------------------------+-------------------------------------------------------------+
+| 26  | ``hge_rst.sv`` line 66, bit 27 | Caught by ``apb_reset_sweep +access=write``, step sweep     |
+|     | of the ``cross_delay`` load    | with ``pclk`` at 50 MHz: the crossing is cleared 28 cycles  |
+|     | value inverted                 | early, the acknowledge of a kernel write taken just before  |
+|     |                                | ``rst_n`` is lost, and the write ends with ``pslverr``      |
++-----+--------------------------------+-------------------------------------------------------------+
+| 95  | ``hge_rst.sv`` line 65,        | Caught by the same step sweep, the crossing being cleared   |
+|     | ``cross_delay[24]`` stuck at 0 | 25 cycles early                                             |
++-----+--------------------------------+-------------------------------------------------------------+
+| 98  | ``part_bank.sv`` line 178,     | Survives. The bank then reads its macro in every cycle, and |
+|     | ``pass_read`` stuck at 1 in    | only ``read_data`` changes, in cycles without a read.       |
+|     | ``u_part0`` bank 7             | ``part_pass`` registers that data towards the FFT without   |
+|     |                                | its valid, so a proof must span the bank, the pass          |
+|     |                                | sequencer and the FFT, which has not been made              |
++-----+--------------------------------+-------------------------------------------------------------+
+| 99  | ``hge_part.sv`` line 118, the  | Survives. The FFT and the transfer-function multiplier of   |
+|     | ``u_cg_pass`` enable of        | ``u_part2`` are clocked in every cycle. Both qualify their  |
+|     | ``u_part2`` held on            | data by a valid that travels with it, so only unqualified   |
+|     |                                | data registers change, but a proof must span the pass       |
+|     |                                | sequencer, the FFT and the multiplier, which has not been   |
+|     |                                | made                                                        |
++-----+--------------------------------+-------------------------------------------------------------+
+| 100 | ``hge_cordic.sv`` line 123,    | Proven, ``out_m100`` (283 s), on ``hge_out``. The stale     |
+|     | reset of ``y[10]`` lost        | ``y[10]`` reaches only stages without a valid sample, and   |
+|     |                                | the packing takes a phase only with its valid               |
++-----+--------------------------------+-------------------------------------------------------------+

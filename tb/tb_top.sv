@@ -146,6 +146,7 @@ module tb_top;
 
   int           reset_edges;
   bit           run_low;
+  real          reset_ns;
 
   function automatic logic [31:0] random_word();
     random_state = random_state ^ (random_state << 13);
@@ -195,6 +196,7 @@ module tb_top;
     reset_edges      = 0;
     run_low          = 1'b1;
     quiet_cycles     = 0;
+    reset_ns         = RESET_NS;
   end
 
   always @(posedge clk) begin
@@ -606,12 +608,22 @@ module tb_top;
   // Start
   // ==========================================================================
 
-  // Both resets together from the random start state, then the kernel
-  // bin_list that the test uses and the whole transfer table.
+  // Power-up from the random start state with both resets at their minimum
+  // length, then the kernel bin_list that the test uses and the whole
+  // transfer table. With power_up set, one reset is held longer than the
+  // other, and the port of the domain that is already out of reset is tried.
+  string power_up;
+
   task automatic start(input int bin_list [$]);
-    #(RESET_NS + 3.0);
-    rst_n   = 1'b1;
-    presetn = 1'b1;
+    #(RESET_NS - $realtime);
+    case (power_up)
+      "rst_n_late":   power_up_rst_n_late();
+      "presetn_late": power_up_presetn_late();
+      default: begin
+        rst_n   = 1'b1;
+        presetn = 1'b1;
+      end
+    endcase
     repeat (6) @(posedge pclk);
     apb_check(STATUS, 32'h1F3, 32'h001, "STATUS after reset");
     apb_check(CTRL, 32'h1, 32'h0, "CTRL after reset");
@@ -955,11 +967,337 @@ module tb_top;
       set_kernel_word(kernel_rows, row, word, new_words[word]);
     end
 
+    // each reset stepped through the transfer in clk periods, and a write in
+    // each of the first pclk cycles after rst_n
+    if (access_kind != "read") begin
+      step_sweep(1'b1, 1'b1, 1'b0, row, word, 0.0, 0.0);
+      step_sweep(1'b1, 1'b1, 1'b1, row, word, 0.0, 0.0);
+      first_access_sweep(row, word);
+
+      // pclk at 50 MHz, below its maximum, with rst_n at 4 of its periods,
+      // over the cycles in which the clk side carries out the write
+      pclk_ns  = 20.0;
+      reset_ns = 4.0 * pclk_ns;
+      repeat (2) @(posedge pclk);
+      step_sweep(1'b1, 1'b1, 1'b0, row, word, 1.0, 3.0);
+      pclk_ns  = 10.0;
+      reset_ns = RESET_NS;
+      repeat (2) @(posedge pclk);
+    end
+    if (access_kind != "write") begin
+      step_sweep(1'b0, 1'b1, 1'b0, row, word, 0.0, 0.0);
+    end
+
     // the engine still runs on the kernel that the sweep left
     add_random_tile(6, bin_list);
     set_run(1'b1);
     source_enable = 1'b1;
     wait_tiles(1);
+  endtask
+
+  // ==========================================================================
+  // Resets stepped through a transfer, and the accesses around them
+  // ==========================================================================
+
+  // Reads one kernel word after a reset. After rst_n an access may still see
+  // the clk side in reset for 5 pclk cycles, and it then ends with pslverr in
+  // its first access cycle. After presetn alone every access must complete.
+  task automatic read_word_after_reset(input int row, input int word, input bit clk_reset, input string what,
+                                       output logic [31:0] data);
+    apb_result_t result;
+    int          release_edge;
+    while (rst_n !== 1'b1 || presetn !== 1'b1) begin
+      @(posedge pclk);
+    end
+    release_edge = int'(pcycle);
+    data         = 'x;
+    forever begin
+      apb_access(1'b0, kernel_address(row, word), 32'h0, APB_LIMIT + 8, result);
+      if (!result.done) begin
+        fail($sformatf("%s: read back got no pready", what));
+        break;
+      end
+      if (!result.slverr) begin
+        data = result.rdata;
+        break;
+      end
+      if (!clk_reset || result.setup_edge > release_edge + 5) begin
+        fail($sformatf("%s: read back refused %0d pclk cycles after the reset", what,
+                       result.setup_edge - release_edge));
+        break;
+      end
+      if (result.ready_edge != result.setup_edge + 2) begin
+        fail($sformatf("%s: read back refused after its first access cycle", what));
+      end
+    end
+  endtask
+
+  // One kernel access a step, with the reset falling one clk period later at
+  // each step. The window is given in pclk cycles from the edge before the
+  // setup edge, and by default ends two pclk cycles after the normal
+  // completion, so the steps reach every cycle of the handshake on both sides.
+  task automatic step_sweep(input bit write, input bit clk_reset, input bit apb_reset, input int row,
+                            input int word, input real from_cycles, input real to_cycles);
+    apb_result_t result;
+    string       name;
+    string       where;
+    int          steps;
+    int          setup_edge;
+    int          fall_edge;
+    real         offset_ns;
+    real         rise_cycles;
+    realtime     ready_cycle_time;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          taken;
+    bit          seen_taken;
+    bit          allow_none;
+    bit          allow_taken;
+    int          count_okay;
+    int          count_error;
+    int          count_lost;
+    int          count_taken;
+
+    name = $sformatf("%s %s", (clk_reset && apb_reset) ? "both resets" : clk_reset ? "rst_n" : "presetn",
+                     write ? "write" : "read");
+    measure_access(write, row, word);
+    if (to_cycles <= 0.0) begin
+      to_cycles = real'(normal_latest + 3);
+    end
+    steps       = int'($ceil((to_cycles - from_cycles) * pclk_ns / period_ns));
+    seen_taken  = 1'b0;
+    count_okay  = 0;
+    count_error = 0;
+    count_lost  = 0;
+    count_taken = 0;
+
+    for (int step = 0; step <= steps; step++) begin
+      old_value  = kernel_rows[row][32 * word +: 32];
+      value      = write ? random_word() : 32'h0;
+      offset_ns  = from_cycles * pclk_ns + 0.2 + real'(step) * period_ns;
+      setup_edge = int'(pcycle) + 4;
+      fork
+        begin
+          while (int'(pcycle) < setup_edge - 1) begin
+            @(posedge pclk);
+          end
+          #(offset_ns);
+          reset_fall_time = $realtime;
+          if (clk_reset) begin
+            rst_n = 1'b0;
+          end
+          if (apb_reset) begin
+            presetn = 1'b0;
+          end
+          #(reset_ns);
+          rst_n   = 1'b1;
+          presetn = 1'b1;
+        end
+        begin
+          while (int'(pcycle) < setup_edge - 1) begin
+            @(posedge pclk);
+          end
+          apb_access(write, kernel_address(row, word), value, APB_LIMIT, result);
+        end
+      join
+
+      where = $sformatf("%s at step %0d (%0.2f ns after the edge before setup)", name, step, offset_ns);
+      read_word_after_reset(row, word, clk_reset, where, data);
+      if (data !== old_value && !(write && data === value)) begin
+        fail($sformatf("%s: word holds %h, neither old %h nor new %h", where, data, old_value, value));
+      end
+      taken = write && data === value && value !== old_value;
+      if (taken) begin
+        set_kernel_word(kernel_rows, row, word, value);
+      end
+
+      // the edge that the APB side's reset is counted from, and the start of
+      // the cycle in which pready was high
+      fall_edge        = setup_edge - 1 + int'($floor(offset_ns / pclk_ns));
+      ready_cycle_time = result.setup_time + real'(result.ready_edge - result.setup_edge - 1) * pclk_ns;
+      rise_cycles      = (ready_cycle_time - reset_fall_time) / pclk_ns;
+      count_okay      += (result.done && !result.slverr) ? 1 : 0;
+      count_error     += (result.done && result.slverr) ? 1 : 0;
+      count_lost      += result.done ? 0 : 1;
+      count_taken     += taken ? 1 : 0;
+
+      if (result.done && !result.slverr && !write && result.rdata !== old_value) begin
+        fail($sformatf("%s: read gave %h, not %h", where, result.rdata, old_value));
+      end
+      if (result.done && !result.postponed && reset_fall_time >= ready_cycle_time && result.slverr) begin
+        fail($sformatf("%s: reset in the pready cycle or later, but pslverr", where));
+      end
+
+      if (clk_reset && !apb_reset) begin
+        // rst_n alone: every access completes, and a write's response tells
+        // whether it was taken
+        if (!result.done) begin
+          fail($sformatf("%s: no pready", where));
+        end else if (write && result.slverr == taken) begin
+          fail($sformatf("%s: %s but the write was %s", where, result.slverr ? "pslverr" : "OKAY",
+                         taken ? "taken" : "lost"));
+        end
+        if (result.done && result.slverr && rise_cycles > 10.0) begin
+          fail($sformatf("%s: pslverr %0.2f pclk cycles after rst_n fell", where, rise_cycles));
+        end
+        if (result.done && !result.slverr && !write && rise_cycles >= 3.0) begin
+          fail($sformatf("%s: read OKAY with pready rising %0.2f pclk cycles after the fall", where, rise_cycles));
+        end
+        if (write && seen_taken && !taken) begin
+          fail($sformatf("%s: write lost, though an earlier reset let it through", where));
+        end
+      end else if (apb_reset && !clk_reset) begin
+        // presetn alone: the APB side enters reset 2 to 4 pclk edges after
+        // the edge before the fall, and a request raised before that is
+        // carried out
+        allow_none  = (fall_edge + 2 <= setup_edge + 1) && !result.postponed;
+        allow_taken = (fall_edge + 4 > setup_edge + 1) || result.postponed;
+        if (result.done && (result.slverr || (write && !taken && value !== old_value))) begin
+          fail($sformatf("%s: completed with pslverr %0d, taken %0d", where, result.slverr, taken));
+        end
+        if (result.postponed && !result.done) begin
+          fail($sformatf("%s: access after the reset did not complete", where));
+        end
+        if (write && taken && !allow_taken) begin
+          fail($sformatf("%s: taken though the APB side was in reset first", where));
+        end
+        if (write && !taken && !allow_none) begin
+          fail($sformatf("%s: lost after its request was raised", where));
+        end
+      end else begin
+        // both: the access takes effect only if the clk side carried it out
+        // before its reset, and a response that does come tells which
+        if (result.postponed && !result.done) begin
+          fail($sformatf("%s: access after the resets did not complete", where));
+        end
+        if (write && result.done && result.slverr == taken) begin
+          fail($sformatf("%s: %s but the write was %s", where, result.slverr ? "pslverr" : "OKAY",
+                         taken ? "taken" : "lost"));
+        end
+        if (result.postponed && result.slverr && result.ready_edge != result.setup_edge + 2) begin
+          fail($sformatf("%s: pslverr after the resets not in the first access cycle", where));
+        end
+        if (write && !result.postponed && seen_taken && !taken) begin
+          fail($sformatf("%s: write lost, though an earlier reset let it through", where));
+        end
+      end
+      seen_taken = seen_taken || (taken && !result.postponed);
+    end
+    $display("%s sweep: %0d steps, %0d OKAY, %0d pslverr, %0d without response, %0d taken", name, steps + 1,
+             count_okay, count_error, count_lost, count_taken);
+  endtask
+
+  // A kernel write whose setup cycle comes 0 to 7 pclk cycles after rst_n
+  // rises. Up to 5 cycles after the rise it may see the clk side still in
+  // reset, and then ends with pslverr in its first access cycle and no effect.
+  task automatic first_access_sweep(input int row, input int word);
+    apb_result_t result;
+    string       where;
+    int          release_edge;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          taken;
+    int          refused;
+    refused = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        old_value = kernel_rows[row][32 * word +: 32];
+        value     = random_word();
+        @(posedge pclk);
+        #(1.3 + 4.4 * real'(phase));
+        rst_n = 1'b0;
+        #(reset_ns);
+        rst_n        = 1'b1;
+        release_edge = int'(pcycle);
+        repeat (delay) @(posedge pclk);
+        apb_access(1'b1, kernel_address(row, word), value, APB_LIMIT, result);
+        where = $sformatf("write %0d pclk edges after rst_n rose (phase %0d)", result.setup_edge - release_edge, phase);
+        read_word_after_reset(row, word, 1'b1, where, data);
+        taken = (data === value);
+        if (!taken && data !== old_value) begin
+          fail($sformatf("%s: word holds %h, neither old nor new", where, data));
+        end
+        if (taken) begin
+          set_kernel_word(kernel_rows, row, word, value);
+        end
+        if (!result.done) begin
+          fail($sformatf("%s: no pready", where));
+        end else if (result.slverr) begin
+          refused++;
+          if (taken) begin
+            fail($sformatf("%s: pslverr but the write was taken", where));
+          end
+          if (result.ready_edge != result.setup_edge + 2) begin
+            fail($sformatf("%s: pslverr not in the first access cycle", where));
+          end
+          if (result.setup_edge > release_edge + 5) begin
+            fail($sformatf("%s: pslverr though the reset ended 5 pclk cycles before", where));
+          end
+        end else if (!taken) begin
+          fail($sformatf("%s: OKAY but the write was lost", where));
+        end
+      end
+    end
+    $display("first write after rst_n: %0d of 16 refused", refused);
+  endtask
+
+  // The clk side stays in reset after presetn. A kernel write then ends with
+  // pslverr and no effect, and after rst_n the first access completes.
+  task automatic power_up_rst_n_late();
+    apb_result_t result;
+    logic [31:0] data;
+    presetn = 1'b1;
+    apb_access(1'b1, kernel_address(1, 2), 32'h5A5A0001, APB_LIMIT, result);
+    if (!result.done || !result.slverr) begin
+      fail($sformatf("kernel write while rst_n holds: done %0d pslverr %0d", result.done, result.slverr));
+    end
+    apb_access(1'b0, CTRL, 32'h0, APB_LIMIT, result);
+    if (!result.done || !result.slverr) begin
+      fail($sformatf("CTRL read while rst_n holds: done %0d pslverr %0d", result.done, result.slverr));
+    end
+    #(6.0 * RESET_NS - $realtime);
+    rst_n = 1'b1;
+    read_word_after_reset(1, 2, 1'b1, "first read after a late rst_n", data);
+    if (data === 32'h5A5A0001) begin
+      fail("kernel write refused during rst_n took effect");
+    end
+  endtask
+
+  // The APB side stays in reset after rst_n. It ignores an access and keeps
+  // pready low, and the first access after presetn completes.
+  task automatic power_up_presetn_late();
+    logic [31:0] data;
+    rst_n = 1'b1;
+    @(posedge pclk);
+    #(DRIVE_NS);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_paddr   <= CTRL;
+    apb_pwrite  <= 1'b1;
+    apb_pwdata  <= 32'h1;
+    @(posedge pclk);
+    #(DRIVE_NS);
+    apb_penable <= 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      @(posedge pclk);
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+        fail($sformatf("pready %b pslverr %b while presetn holds", apb_pready, apb_pslverr));
+      end
+    end
+    #(DRIVE_NS);
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    #(6.0 * RESET_NS - $realtime);
+    presetn = 1'b1;
+    apb_read(CTRL, data);
+    if (data[0] !== 1'b0) begin
+      fail("CTRL write made while presetn held took effect");
+    end
+    if (s_axis_tready !== 1'b0) begin
+      fail("s_axis_tready high before RUN");
+    end
   endtask
 
   // ==========================================================================
@@ -1036,6 +1374,11 @@ module tb_top;
       end
       apb_write(CTRL, 32'h0);
     end
+
+    // presetn stepped in clk periods through a kernel write, which is the
+    // access that the clk side takes before it carries it out, and a read
+    step_sweep(1'b1, 1'b0, 1'b1, 2 * 16 + 7, 4, 0.0, 0.0);
+    step_sweep(1'b0, 1'b0, 1'b1, 2 * 16 + 7, 4, 0.0, 0.0);
 
     // presetn alone leaves a running tile alone
     add_random_tile(20, bin_list);
@@ -1492,11 +1835,13 @@ module tb_top;
         test_apb_reset_sweep();
       end
       "presetn_sweep": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = 120000;
+        power_up        = "presetn_late";
         test_presetn_sweep();
       end
       "reset_streams": begin
         watchdog_cycles = 120000;
+        power_up        = "rst_n_late";
         test_reset_streams();
       end
       "table_write_running": begin
