@@ -48,6 +48,22 @@ foreach tap $local_taps {
   set gates [concat $gates [dict get [tree_loads $tap] gates]]
 }
 set gated_nets [lmap gate $gates { gated_net $gate }]
+
+# Each clock gate stands at the centre of its registers, so that the tree
+# behind it is no deeper than its registers' spread needs. The placer puts a
+# gate by its enable logic, which left the output CORDIC's gate 110 um from
+# most of its 785 registers.
+foreach gate $gates {
+  set points [lmap iterm [dict get [tree_loads [gated_net $gate]] registers] {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y
+  }]
+  if {![llength $points]} continue
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
 set apb_net [[$block findBTerm pclk] getNet]
 
 # ----------------------------------------------------------------------------

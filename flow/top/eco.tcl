@@ -26,8 +26,10 @@ unset_dont_use [get_lib_cells $hold_cells]
 
 # Each repair reroutes the nets that it changed, and the rerouted wires can
 # come out longer than their estimate, so a round extracts afresh, repairs
-# what is left and routes the changed nets again. The rounds stop once setup
-# and hold are met at both corners with no slew or capacitance violation.
+# what is left and routes the changed nets again. The rounds stop once hold
+# is met at both corners, setup has eco_setup_target in hand and no slew or
+# capacitance limit is broken. The target keeps room for sign-off's own
+# extraction and for the flat timing across both levels.
 # Slew is repaired again after the timing repair, which can resize a driver
 # of a long net down (a NAND2x1 on a 100 um reset net read 0.52 ns).
 proc worst_slacks {} {
@@ -47,7 +49,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign [worst_slacks] setup hold electrical
   puts $out [format "%5d  %10.1f  %9.1f  %17d" $round $setup $hold $electrical]
   flush $out
-  if {$setup >= 0.0 && $hold >= 0.0 && $electrical == 0} {
+  if {$setup >= $eco_setup_target && $hold >= 0.0 && $electrical == 0} {
     break
   }
   global_route -start_incremental

@@ -194,6 +194,7 @@ set slew_margin         10
 set cap_margin          10
 # Timing ECO rounds on the routed database, each with its own extraction
 set eco_rounds          3
+set eco_setup_target    10
 
 # ----------------------------------------------------------------------------
 # Routing
