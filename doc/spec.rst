@@ -693,9 +693,9 @@ macros' read and write data and the kernel bus to the port registers below
 and above the block, and its two mouths are where global routing is
 tightest. At 13.5 um with the rows 4 um apart, 105 gcell edges overflowed;
 the wider channel and gap, with the gap kept free of cells, bring this to
-about 25 (run record route-4). The 5 um left between each column and
-the partitions carries the kernel pins' wires behind the macros. The source FIFOs (16.72 x 42 um) stand below and
-above the kernel block, each beside the spine edge of its partition, with
+about 30 (run record route-4). The 5 um left between each column and the
+partitions carries the kernel pins' wires behind the macros. The source
+FIFOs (16.72 x 42 um) stand below and above the kernel block, each beside the spine edge of its partition, with
 their pins toward the spine center. Every macro blocks M1 to M4 only, so the
 clock bars on M6 and M7 and the power straps pass over them.
 

@@ -37,6 +37,8 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | route-3    | hge_top 2a2fb6d     | signoff  | +24.1     | 0        | +8.7   | 105 edges | 0    | 4,563        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| route-4    | hge_top dacb8e7     | partial  | +18.6     | 0        | +7.8   | 29 edges  | 0    | 4,679        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -51,6 +53,9 @@ The records are:
   its IR drop fix and its SIGNOFF PASS.
 * `route-3 <route-3.rst>`_: the top on the signed partition, the last RTL
   change, the ECO stage and the top's whole sign-off runs.
+* `route-4 <route-4.rst>`_: the kernel channel and the top's global route,
+  the partition load of the top's IR analysis and the check of the
+  project's grid model against the sign-off command.
 
 ``signoff.csv`` holds the main figures of each level's last whole run, as the
 sign-off command writes them with ``--record``.

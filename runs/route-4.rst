@@ -67,26 +67,69 @@ mouth's row of overflowed edges, which confirms that the mouths' capacity was
 the cause. A channel of 19.5 um leaves 5 um between each macro column and the
 partitions, which still carries the kernel pins' wires behind the macros.
 
-1.3 Result
+1.3 The clock gate behind the gap
+----------------------------------
+
+The first whole check of the adopted floorplan (sign-off's timing and clock
+checks, and the flat timing) found two misses that the global-route study
+could not see:
+
+.. code-block:: text
+
+   FAIL  clocks  port_skew/func/SS/clk: 0.03765 ns (at most 0.0357),
+                 u_out.u_cordic.y[12][19]$_DFF_P_/CLK at 0.4913, mean 0.4536
+   FLAT TIMING FAIL corner slow: setup WNS -26.42 ps, hold WNS -3.27 ps
+
+With the gap kept free, the placer had moved the output CORDIC's 785
+registers to the lower spine (mean y = 94 um), while their clock gate stayed
+by its enable logic at y = 208 um. The gated tree then arrived at 492 ps
+against the target of 456 ps at SS, the skew over both levels rose to 123 ps,
+and the port registers' clock spread moved the hold repair at the output
+ports, whose extra buffers cost the flat setup at SS. The clock tree stage
+now places every clock gate at the centre of its registers before its tree
+is built. The CORDIC branch then arrives at 453 ps, and the skew over both
+levels falls to 72 ps (flow estimate). The ECO stage had stopped at +0.6 ps,
+the route stage's own result; its rounds now go on until 10 ps of setup are
+in hand, which one round gives (+15.1 ps).
+
+1.4 Result
 ----------
 
 The adopted floorplan (channel 19.5 um, kernel rows 10 um apart, gap under a
-soft placement blockage) routed clean in detailed routing. The global route
-just before detailed routing still ends with 29 gcell edges (37 tracks) over
-derated capacity, all with free tracks, mostly in one row at the top mouth of
-the channel and scattered over the macros' pin edges. That misses the aim of
-zero and stands in the pending list (``top-global-route``).
+soft placement blockage, gates at their registers' centres) routes clean in
+detailed routing. The global route just before detailed routing still ends
+with 29 gcell edges (36 tracks) over derated capacity, all with free tracks,
+mostly in one row at the top mouth of the channel and scattered along the
+macros' pin edges. That misses the aim of zero and stands in the pending
+list (``top-global-route``).
 
-========================================  ==============  ==============
-Figure                                    route-3         route-4
-========================================  ==============  ==============
-Global route, first pass                  105 edges       25 edges
-Global route stage, after its repair      82 edges        23 edges
-Global route just before detailed route   68 edges        29 edges
-Setup at global route (flow estimate)     -21.6 ps        +7.0 ps
-Final setup / hold (flow estimate)        +3.6 / +9.2 ps  +13.4 / +8.4 ps
-Detailed route violations                 0               0
-========================================  ==============  ==============
+The sign-off command's timing, clock, electrical, routing and power checks
+(run ``--only``, commit dacb8e7) and the project's measurements on it gave
+the following, beside the route-3 figures.
+
+=============================================  ==============  ==============
+Figure                                         route-3         route-4
+=============================================  ==============  ==============
+Global route, first pass                       105 edges       33 edges
+Global route just before detailed route        68 edges        29 edges
+Detailed route violations                      0               0
+Sign-off setup, SS                             +24.1 ps        +18.6 ps
+Sign-off hold, FF                              +8.7 ps         +7.8 ps
+Flat setup, SS (both levels)                   +19.6 ps        +19.6 ps
+Flat hold, FF (both levels)                    +8.7 ps         +7.8 ps
+Skew over both levels, SS                      98 ps           88.5 ps
+Insertion delay, SS                            525 ps          514 ps
+Partition taps, SS                             4.3 ps          0.8 ps
+Port skew, SS (limit 35.7 ps)                  pass            pass
+Standard-cell area of the top                  4,563 um2       4,679 um2
+=============================================  ==============  ==============
+
+The flat setup is set inside the partition, which did not change. The flat
+hold at FF lost 0.9 ps, within the 5 ps that a rebuild may lose, on a path
+between two kernel access registers. The top's own setup at sign-off lost
+5.5 ps against route-3, on the kernel write data to the upper macros, which
+now cross the wider channel; these paths use the SRAMs' typical-only views,
+so their slack is an estimate.
 
 2 IR analysis of the top
 ========================
@@ -182,14 +225,30 @@ drop below M6 the model leaves out.
 
 ``make partition-ir-bad-load`` runs the model with each partition at its
 whole sign-off power (190.7 mW, the command's default). The model must fail
-there, and does (release-1 gives the figures of the final run). The earlier model's miss against the 1.5% share came from that
-load and is closed; the pending row ``partition-ir`` is removed.
+there, and does, on the route-4 layout:
+
+.. code-block:: text
+
+   loads: 190.7 mW a partition, 46.0 mW of the top's own instances
+   FAIL VDD  worst at partition pins 2.03 %, over the grid 2.03 % (limit 1.50 %)
+   FAIL VSS  worst at partition pins 2.32 %, over the grid 2.32 % (limit 1.50 %)
+   PARTITION IR FAIL
+
+On the route-4 layout with the right load, the model reads 0.64% VDD and
+0.73% VSS at the partitions' pins and agrees with the command at 71,737
+spine cells (mean -0.44 and -0.48 mV). The earlier model's miss against the
+1.5% share came from the Liberty load and is closed; the pending row
+``partition-ir`` is removed.
 
 3 Not checked
 =============
 
 The global route table was not repeated with other placement seeds, so
 differences of a few edges between rows are within the router's noise. The
-comparison of the two IR models covers the spine only; at the partitions'
-pins the two models differ in how the load enters, which is the point of the
-'tool:' row, and no third analysis decides between them.
+comparison of the two IR models covers the spine only, and it hardly sees the
+partitions' load: with the Liberty load in the model and the right load in
+the command it still agreed on VSS. It checks the grid and the top's own
+load, not the partition load. At the partitions' pins the two models differ
+in how the load enters, which is the point of the 'tool:' row, and no third
+analysis decides between them. DRC, LVS and the rest of sign-off were left to
+the release run.

@@ -185,7 +185,8 @@ partition-ir:
 # power (the SRAM models' Liberty power included), the command's default.
 partition-ir-bad-load:
 	@mkdir -p $(MEASURE_DIR)
-	@python3 -c 'import json, sys; print("macro_mw.hge_part = %.3f" % json.load(open(sys.argv[1]))["figures"]["power_mw"]["value"])' \
+	@python3 -c 'import json, sys; power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+	  print("macro_mw.hge_part = %.3f" % (power["value"] if isinstance(power, dict) else power))' \
 	  $(SIGNOFF_RUNS)/hge_part/report.json > $(MEASURE_DIR)/hge_top_load_liberty.toml
 	@$(call partition_ir,$(MEASURE_DIR)/hge_top_load_liberty.toml) > $(MEASURE_DIR)/partition_ir_bad_load.rpt; \
 	  status=$$?; grep -E '^(loads|PASS|FAIL|PARTITION)' $(MEASURE_DIR)/partition_ir_bad_load.rpt; \
