@@ -33,6 +33,7 @@ include scripts/checks.mk
 include scripts/measure.mk
 include scripts/handoff.mk
 include scripts/integration.mk
+include formal/part.mk
 include formal/top.mk
 
 # ----------------------------------------------------------------------------

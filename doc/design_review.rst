@@ -323,3 +323,51 @@ table, with the numbers that the check gives.
 |     | reset of ``y[10]`` lost        | ``y[10]`` reaches only stages without a valid sample, and   |
 |     |                                | the packing takes a phase only with its valid               |
 +-----+--------------------------------+-------------------------------------------------------------+
+
+4 Surviving mutants of the partition
+====================================
+
+The sign-off mutation check of ``hge_part`` draws four mutants that survived
+its earlier runs. Two are caught by the partition testbench as it stands, one
+is shown by a proof to change no port, and one survives. The proofs run as
+the make target ``mutant-proofs-part`` (``formal/part.mk``, described in
+``formal/part_mutants/README.rst``), with SBY on the unmodified RTL, and the
+target fails unless every task ends in PASS. The outcome for each mutant is
+given in the following table.
+
++-----+--------------------------------+-------------------------------------------------------------+
+| No  | Mutant                         | Outcome                                                     |
++=====+================================+=============================================================+
+| 19  | ``cg_icg.sv`` line 12, test    | Proven. The splat clock then runs freely in functional mode |
+|     | enable of ``u_cg_splat``       | and clocks only the lanes and the crossbar. Five tasks show |
+|     | inverted                       | that these give the same results with the clock gated or    |
+|     |                                | free (k-induction and, for the point unit, PDR; 1 min 54 s  |
+|     |                                | in all). Two links, the crossbar's bank requests and the    |
+|     |                                | bank's use of a word only with its valid, are argued from   |
+|     |                                | the RTL in the proofs' README, not proven                   |
++-----+--------------------------------+-------------------------------------------------------------+
+| 20  | ``part_pass.sv`` line 410,     | Caught by ``splat_single`` and ``splat_window_edges``: the  |
+|     | first-row test of the clear    | clear is repeated and the next tile's first kernel request  |
+|     | request inverted               | comes about 68 cycles late. The check rests on the          |
+|     |                                | testbench's FFT latency constant (130 cycles)               |
++-----+--------------------------------+-------------------------------------------------------------+
+| 91  | ``part_fft_octant.sv`` line    | Caught by ``reset_mid_pass`` (seed 6), whose second reset   |
+|     | 187, reset of ``valid_pipe``   | lasts 4 cycles while the FFT streams: a stale valid then    |
+|     | lost                           | shifts every later sample. That reset is shorter than the   |
+|     |                                | specification's 40 ns minimum; a reset of 5 cycles or more  |
+|     |                                | flushes the pipeline, so for a legal reset the mutant       |
+|     |                                | changes no port and it counts as a survivor of legal use    |
++-----+--------------------------------+-------------------------------------------------------------+
+| 110 | ``part_tf.sv`` line 277, the   | Survives. ``tf_busy`` only keeps the pass clock on, and the |
+|     | first four terms of the        | state in which the lost terms matter (a sample in the first |
+|     | multiplier's busy flag held    | four multiply stages with the last one empty and the pass   |
+|     | at 0                           | idle) cannot arise, because a line's 64 samples enter back  |
+|     |                                | to back and the line count holds the clock on. A proof      |
+|     |                                | did not close: k-induction at depth 40 passed its base case |
+|     |                                | in 12 minutes and its step was open after 20, and PDR was   |
+|     |                                | open after 10, since the FFT delays samples by about 130    |
+|     |                                | cycles                                                      |
++-----+--------------------------------+-------------------------------------------------------------+
+
+Across both levels, 110 of the partition and 98 and 99 of the top survive,
+and 91 is caught only by a reset below the specified minimum.

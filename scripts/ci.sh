@@ -47,6 +47,7 @@ step lock         signoff lock
 step bench-part   signoff_step signoff/hge_part.toml $OUT/bench-part --only lock,design,bench,mutants
 step bench-top    signoff_step signoff/hge_top.toml  $OUT/bench-top  --only lock,design,bench,mutants
 step xcheck       make xcheck THREADS=$THREADS
+step proofs-part  make mutant-proofs-part
 step proofs-top   make mutant-proofs-top
 
 # ----------------------------------------------------------------------------

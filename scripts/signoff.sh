@@ -115,6 +115,7 @@ step scan         make scan-sim-part scan-sim-top THREADS="$THREADS" \
                     PART_SCAN_NETLIST="$(make -s part-last-netlist)" \
                     TOP_SCAN_NETLIST="$(make -s top-last-netlist)"
 step xcheck       make xcheck THREADS="$THREADS"
+step proofs-part  make mutant-proofs-part
 step proofs-top   make mutant-proofs-top
 step flat-timing  make flat-timing THREADS="$THREADS"
 step clock-targets make clock-targets THREADS="$THREADS"
