@@ -94,7 +94,8 @@ bump_sources_current() {
 
 step synth        make synth THREADS="$THREADS"
 step equiv        make equiv THREADS="$THREADS"
-step layout       make layout top-gds handoff THREADS="$THREADS"
+step layout       make layout top-gds top-abstract THREADS="$THREADS"
+step handoff      make handoff THREADS="$THREADS"
 step bumps        bump_sources_current
 
 # ----------------------------------------------------------------------------
