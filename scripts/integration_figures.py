@@ -87,6 +87,12 @@ def read_paths(path, corner):
             need(len(words) == 7, f"{where}: PATHCLASS needs class, corner, check, slack, start and end")
             _, name, line_corner, check, slack, start, end = words
             need(name in CLASSES, f"{where}: unknown path class {name}")
+            if slack == "none":
+                # A class without paths of this check, such as crossings under a
+                # hold false path, gives no slack; only those classes may do so.
+                need(name in SETUP_ONLY and check == "hold" and start == end == "none",
+                     f"{where}: no {check} path of class {name}")
+                continue
             key, store, value = (name, check), classes, (number(slack, where), start, end)
         else:
             need(len(words) == 5, f"{where}: PORTPATH needs group, corner, check and slack")
