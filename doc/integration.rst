@@ -300,9 +300,15 @@ inside a partition and 1.5% in the top level's grid. The analysis holds the
 bumps at the ideal supply, so the whole 2.5% is spent inside the block, and
 the drop in the bumps, the package and the chip's supply network is the
 chip's and comes on top of it. The measured drops are given in section 12.
-The partition's power is drawn at a single node in the top level's sign-off
-analysis, so the top's share is measured with the project's own model of the
-top grid (``make partition-ir``).
+
+At the top, each partition loads its supply pins with its sign-off cell
+power plus its SRAMs at the specification's IR figures (60.0 mW a
+partition), as the specification's power section gives. The top level's
+sign-off analysis joins that load to the middle of each of the partition's
+M6 straps, where it crowds into a few M7 vias, so the top's share is
+measured with the project's own model of the top grid (``make
+partition-ir``), which spreads it over all the partition's supply vias and
+is checked against the sign-off analysis at the top's own cells.
 
 9 Display sink rate
 ===================

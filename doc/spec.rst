@@ -11,7 +11,7 @@ for each eye. It receives point sources sorted by 64 x 64 tile, splats a
 zone-plate kernel for every point into a tile buffer, propagates the tile with
 the angular-spectrum method, and sends the phase of the tile's central 48 x 48
 samples to the display pipeline. The engine is implemented in ASAP7 at 1.4 GHz
-and holds about 209,000 synthesized cells (about 249,000 once placed, with
+and holds about 209,000 synthesized cells (about 248,000 once placed, with
 the clock trees, buffers and repair) and 88 SRAM macros.
 
 The design has two levels. The top level ``hge_top`` contains the input
@@ -723,20 +723,22 @@ four partition clock pins. The top's own flops and SRAMs hang on local trees
 below taps on these bars, delayed to match the partitions' sinks.
 
 The clock budgets at SS are given in the following table, beside the
-figures measured flat over both levels at SS and FF in the sign-off runs of
-commit 61a8673.
+figures measured flat over both levels at SS and FF in run release-1
+(commit 34eace2).
 
-================================================  ================================  ============================  ============================
-Item                                              Planned (SS)                      Measured at SS                Measured at FF
-================================================  ================================  ============================  ============================
-Clock pin to a partition tap (H-tree)             about 170 ps                      254.5 to 258.7 ps             162.6 to 165.6 ps
-Partition tap to its sinks                        about 300 ps                      172.2 to 249.4 ps             101.9 to 154.7 ps
-Insertion delay to every flop and SRAM clock pin  at most 640 ps (470 ps planned)   426.7 to 524.8 ps             251.7 to 320.2 ps
-Skew over both levels                             at most 120 ps                    98.1 ps                       68.5 ps
-Spread of the four partition taps                 at most 15 ps                     4.3 ps                        3.0 ps
-Hold margin on port paths                         about 40 ps                       125.7 ps                      84.3 ps
-SRAM clock pin ahead of its driving registers     about 40 ps                       -23.4 to 53.7 ps, mean 34.5   -15.7 to 31.6 ps, mean 20.1
-================================================  ================================  ============================  ============================
+================================================  ================================  =============================  =============================
+Item                                              Planned (SS)                      Measured at SS                 Measured at FF
+================================================  ================================  =============================  =============================
+Clock pin to a partition tap (H-tree)             about 170 ps                      253.7 to 254.4 ps              160.6 to 161.5 ps
+Partition tap to its sinks                        about 300 ps                      172.2 to 249.4 ps              101.9 to 154.6 ps
+Insertion delay to every flop and SRAM clock pin  at most 640 ps (470 ps planned)   425.9 to 514.3 ps              241.6 to 316.1 ps
+Skew over both levels                             at most 120 ps                    88.5 ps                        74.5 ps
+Spread of the four partition taps                 at most 15 ps                     0.8 ps                         0.9 ps
+Hold margin on port paths                         about 40 ps                       123.3 ps                       85.8 ps
+SRAM clock pin ahead of its driving registers     about 40 ps                       partition -23.4 to 53.7 ps     partition -15.7 to 31.6 ps
+                                                                                    (mean 34.8), top 25.1 to 47.3  (mean 21.2), top 0.4 to 25.6
+                                                                                    (mean 35.2)                    (mean 11.8)
+================================================  ================================  =============================  =============================
 
 Port paths between the levels diverge below the bar ends. With about 300 ps of
 divergent tree on each side, a 5% derate makes the launch 15 ps early and the
@@ -809,18 +811,23 @@ its 20 SRAMs at the figures above (16 x 1.5 mW + 4 x 0.8 mW = 27.2 mW). The
 top's sign-off configuration carries that load as ``power.macro_mw.hge_part``
 in a fragment that a script writes from the partition's report, and the
 sign-off flow fails when the fragment no longer matches the partition's
-report. The top's own SRAMs count at the figures above.
+report. The top's own SRAMs count at their Liberty power plus the figures
+above.
 
 The measured powers are given in the following table.
 
-====================================  =========  ========================
+====================================  =========  ===========
 Figure                                Power      Run
-====================================  =========  ========================
-Partition, sign-off ``power_mw``      190.7 mW   route-2
-Partition SRAMs at Liberty            157.9 mW   route-2
-Partition cell power                  32.8 mW    route-2
-Partition load at the top             60.0 mW    route-2
-====================================  =========  ========================
+====================================  =========  ===========
+Partition, sign-off ``power_mw``      190.7 mW   release-1
+Partition SRAMs at Liberty            157.9 mW   release-1
+Partition cell power                  32.8 mW    release-1
+Partition load at the top             60.0 mW    release-1
+Top level, sign-off ``power_mw``      302.7 mW   release-1
+====================================  =========  ===========
+
+The top's figure counts the four partitions at their load and its own
+eight SRAMs at their Liberty power plus the figures above.
 
 10 Size
 =======
@@ -857,9 +864,9 @@ Top level                28,000    24,517
 The crossbar is a set of select terms that synthesis merges into the bank
 units, so its cells are counted there. Buffers and repair are added by the
 layout: the routed partition holds 54,395 placed cells and the routed top
-31,052 (sign-off runs route-2 and route-3). The four partitions and the top
-thus give 209,117 synthesized cells, against the plan's estimate of about
-308,000, and about 249,000 placed cells. ``LANES`` is at its maximum of 16,
+30,811 (run release-1). The four partitions and the top thus give 209,117
+synthesized cells, against the plan's estimate of about 308,000, and 248,391
+placed cells. ``LANES`` is at its maximum of 16,
 so the design is not brought nearer the estimate: neither padding nor a cut
 in function would serve it. The locked ``cells`` limit of each level is a
 ceiling at twice its estimate and holds with room.

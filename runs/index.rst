@@ -39,6 +39,10 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | route-4    | hge_top dacb8e7     | partial  | +18.6     | 0        | +7.8   | 29 edges  | 0    | 4,679        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-1  | hge_part 34eace2    | signoff  | +19.7     | 0        | +16.3  | 0         | 0    | 8,493        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-1  | hge_top 34eace2     | signoff  | +18.6     | 0        | +7.8   | 29 edges  | 0    | 4,679        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -56,6 +60,8 @@ The records are:
 * `route-4 <route-4.rst>`_: the kernel channel and the top's global route,
   the partition load of the top's IR analysis and the check of the
   project's grid model against the sign-off command.
+* `release-1 <release-1.rst>`_: make signoff end to end from a fresh clone,
+  the release runs and CI, the figures of release 1.0.
 
 ``signoff.csv`` holds the main figures of each level's last whole run, as the
-sign-off command writes them with ``--record``.
+sign-off command writes them with ``--record``; they are those of release-1.

@@ -18,6 +18,17 @@ CLASSES = ("inside_part", "top_to_part", "part_to_top", "inside_top", "crossing"
 
 # The crossings between clk and pclk carry no hold check in the constraints.
 SETUP_ONLY = ("crossing",)
+
+# The flat-timing report groups the partition ports by bus; each datasheet
+# group reads the figures of its bus. Reset and scan have no bus of their own:
+# the reset is timed in the top-to-partition class and scan in shift mode.
+REPORT_GROUP = {
+    "point_request": "pt", "point_record": "pt",
+    "kernel_request": "kr", "kernel_row": "kr",
+    "configuration": "cfg",
+    "sample_credit": "smp", "samples": "smp",
+    "status": "st",
+}
 CLASS_NAMES = {
     "inside_part": "Inside a partition",
     "top_to_part": "Top register to partition register",
@@ -111,11 +122,13 @@ def read_htree(path, corner):
     points = {}
     for line_number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
-        if not words or words[0] != "HTREE":
+        if not words or words[0] != "HTREE" or words[1:2] == ["REPORT"]:
             continue
         where = f"{path}:{line_number}"
         need(len(words) == 4, f"{where}: HTREE needs point, corner and time")
         _, point, line_corner, value = words
+        if point.startswith("tap_u_part"):
+            point = point[len("tap_"):]
         need(line_corner == corner, f"{where}: corner {line_corner} in the {corner} report")
         need(point not in points, f"{where}: point {point} given twice")
         points[point] = number(value, where)
@@ -383,11 +396,13 @@ def collect(args):
         if setup and (hold or name in SETUP_ONLY):
             class_rows.append((CLASS_NAMES[name], ps(setup[0]), ps(hold[0]) if hold else "no check"))
     for group in groups:
+        if group not in REPORT_GROUP:
+            continue
         for corner, check in (("slow", "setup"), ("fast", "hold")):
-            if (group, check) not in paths[corner][1]:
-                missing.append(f"PORTPATH {group} {corner} {check}")
+            if (REPORT_GROUP[group], check) not in paths[corner][1]:
+                missing.append(f"PORTPATH {REPORT_GROUP[group]} {corner} {check}")
     for corner in CORNERS:
-        unknown = sorted({group for group, _ in paths[corner][1]} - set(groups))
+        unknown = sorted({group for group, _ in paths[corner][1]} - set(REPORT_GROUP.values()))
         need(not unknown, f"flat_paths_{corner}.rpt names port groups that the datasheet lacks: {unknown}")
     need(not missing, "the flat path reports lack " + ", ".join(missing))
 
@@ -408,15 +423,20 @@ def collect(args):
     port_rows = []
     short = []
     for group in groups:
-        setup = paths["slow"][1][(group, "setup")]
-        hold = paths["fast"][1][(group, "hold")]
+        if group not in REPORT_GROUP:
+            port_rows.append((f"``{group}``", f"{distances[group][0]:.1f}", "see text", "see text", ""))
+            continue
+        setup = paths["slow"][1][(REPORT_GROUP[group], "setup")]
+        hold = paths["fast"][1][(REPORT_GROUP[group], "hold")]
         port_rows.append((f"``{group}``", f"{distances[group][0]:.1f}", ps(setup), ps(hold),
                           "yes" if hold >= PORT_HOLD_PLAN_PS else "no"))
         if hold < PORT_HOLD_PLAN_PS:
             short.append(group)
     lines += [f"The paths through each port group of the partitions, worst over the four",
               f"instances, have the following slack. The last column tells whether the hold",
-              f"slack at FF is at least the planned port hold margin of {PORT_HOLD_PLAN_PS} ps.", ""]
+              f"slack at FF is at least the planned port hold margin of {PORT_HOLD_PLAN_PS} ps.",
+              "Groups of one bus share its figures. The reset is timed in the top-to-partition",
+              "class above, and the scan groups in shift mode by the sign-off run.", ""]
     lines += table(("Group", "Distance (um)", "Setup SS (ps)", "Hold FF (ps)", f"Over {PORT_HOLD_PLAN_PS} ps"),
                    port_rows)
     lines += ["The distance is the longest Manhattan distance in the routed top level from a",
@@ -433,8 +453,8 @@ def collect(args):
     worst_top = max(top_grid_ir.values())
     lines += ["The static drop of each rail adds over the levels as given in the following table.",
               "The top's figure is that of the project's own model of the top grid at the",
-              "partitions' supply pins, because the sign-off command draws each partition's power",
-              "at a single node.", ""]
+              "partitions' supply pins, because the sign-off command joins each partition's load to",
+              "the middle of its M6 straps, where it crowds into a few vias.", ""]
     ir_rows = [("Partition, worst rail (sign-off)", f"{part_ir:.2f}"),
                ("Top grid at the partitions' pins, VDD", f"{top_grid_ir['VDD']:.2f}"),
                ("Top grid at the partitions' pins, VSS", f"{top_grid_ir['VSS']:.2f}"),
