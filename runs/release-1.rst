@@ -222,7 +222,21 @@ documents and the make signoff script:
    SIGNOFF PASS hge_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The top's release run was made in the release clone after the run, with the
-renewed ``runs/signoff.csv``. Its outcome is given below once it ends.
+renewed ``runs/signoff.csv`` (lock compared). It fails only on the IR
+drop, which a release does not allow open, and every other check passes,
+the record included:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1136 s
+           fail drop/VDD: 2.0113 % (at most 1.5), 14.1 mV at u_part3 (320.544, 250.101) [open: tool: ...]
+           fail drop/VSS: 1.982 % (at most 1.5), 13.9 mV at u_part1 (320.544, 79.893) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3846 s
+   PASS  faults       4 of 4 items passed, 208 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL hge_top (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, rebuilt
+
+The top's release run thus fails only on the listed 'tool:' row.
 
 5 CI
 ====
