@@ -22,8 +22,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Rails and M5/M6 straps feed the spine cells. M7 runs over the whole die and
-# reaches the partitions' M6 supply pins. M8 and M9 carry the bump supply.
+# Rails and M5/M6 straps feed the spine cells. M7 runs over the whole die,
+# at half the pitch over the partitions (below), and reaches the partitions'
+# M6 supply pins. M8 and M9 carry the bump supply.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 foreach rail [list $rail_m1 $rail_m2] {
   lassign $rail layer width
@@ -45,9 +46,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Macro grids
 # ----------------------------------------------------------------------------
 
-# Partition supply pins are M6 straps under the top's M7 straps.
+# Partition supply pins are M6 straps. The partitions' own M7 straps replace
+# the core's over them; the first strap's offset sets a VDD/VSS pair
+# symmetric about the partition's centre line, so it holds for either
+# orientation.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master
+lassign $partition_strap_m7 layer width spacing pitch
+set partition_width [microns [[[ord::get_db] findMaster $partition_master] getWidth]]
+set offset [expr {fmod($partition_width / 2.0 - ($width + $spacing) / 2.0, $pitch)}]
+add_pdn_stripe -grid partitions -layer $layer -width $width -spacing $spacing -pitch $pitch \
+  -offset $offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # SRAM supply pins are M4 bars under the M5 straps.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default \

@@ -111,6 +111,11 @@ set strap_m6           {M6    0.288  0.096    5.4    0.513}
 set strap_m7           {M7    0.544  0.544    10.8   1.0}
 set strap_m8           {M8    1.6    1.6      6.4    2.0}
 set strap_m9           {M9    1.6    1.6      6.4    2.0}
+# Over each partition the M7 straps stand at half the core pitch, with a VDD
+# and a VSS strap on either side of the partition's vertical centre line: a
+# partition's M6 pins (0.38 ohm a square) then carry their current at most
+# 2.7 um to a via, against 5.4 um at the core pitch.
+set partition_strap_m7 {M7    0.544  0.544    5.4}
 set supply_pin_layer   M9
 
 # Via cut pitches that keep the V6 and V8 arrays legal
