@@ -452,7 +452,8 @@ File                                            Content
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 differ only in their date line. Times in the constraints are in ps and
-capacitances in fF, the units of the ASAP7 Liberty files. ``make
+capacitances in fF, the units of the ASAP7 Liberty files, and each file
+states them in its first command (``set_units -time ps -capacitance fF``). ``make
 views-timing`` loads the top's views in a fresh timer session at each corner
 and compares its worst setup and hold slack with the final sign-off run's,
 within 5 ps.

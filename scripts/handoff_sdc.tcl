@@ -4,6 +4,21 @@
 
 source [file join [file dirname [info script]] handoff_views.tcl]
 
+# The timer writes values in the libraries' units and says nothing of them,
+# so each written file states them in its first command.
+proc state_units {path} {
+  set in [open $path]
+  set lines [split [read -nonewline $in] "\n"]
+  close $in
+  set out [open $path w]
+  puts $out "# Times in ps and capacitances in fF, the units of the kit's libraries."
+  puts $out "set_units -time ps -capacitance fF"
+  foreach line $lines {
+    if {$line ne "set_units -time ps -capacitance fF"} { puts $out $line }
+  }
+  close $out
+}
+
 set step         [handoff_setting STEP write]
 set corners      [handoff_setting CORNERS "slow typical fast"]
 set part_lib     [handoff_setting PART_LIB ""]
@@ -38,6 +53,7 @@ if {$step eq "write"} {
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $sdc_file
   require_file $sdc_file
+  state_units $sdc_file
   puts "wrote $sdc_file"
   exit 0
 }
@@ -55,4 +71,5 @@ if {![llength [all_clocks]]} {
   handoff_error "$sdc_file defines no clock"
 }
 write_sdc -no_timestamp [handoff_setting ROUND_TRIP ""]
+state_units [handoff_setting ROUND_TRIP ""]
 puts "read $sdc_file alone: [llength [all_clocks]] clocks"
