@@ -118,11 +118,13 @@ The findings and their fixes are given in the following table.
 |      | over APB costs hundreds of thousands |          | the partitions as RTL.               |                            |
 |      | of cycles.                           |          |                                      |                            |
 +------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| L1   | The top-level IR analysis had no     | High     | Each partition's full power from its | top-level sign-off IR drop |
-|      | load for the partitions, so it       |          | own sign-off loads its power pins in | (runs/)                    |
-|      | measured the top's own cells and     |          | the top-level analysis.              |                            |
-|      | SRAMs only and could pass with the   |          |                                      |                            |
-|      | partitions' current missing.         |          |                                      |                            |
+| L1   | The top-level IR analysis had no     | High     | Each partition loads its power pins  | top-level sign-off IR      |
+|      | load for the partitions, so it       |          | in the top-level analysis with its   | drop, ``make               |
+|      | measured the top's own cells and     |          | sign-off cell power plus its SRAMs   | partition-ir`` (runs/      |
+|      | SRAMs only and could pass with the   |          | at the specified figures (the        | route-5)                   |
+|      | partitions' current missing.         |          | specification's power section), and  |                            |
+|      |                                      |          | the top's M7 straps stand at half    |                            |
+|      |                                      |          | pitch over the partitions.           |                            |
 +------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | L2   | A display sink at the modulator's    | High     | Interface rule that the sink accepts | tb_top ``workload``,       |
 |      | pace (one beat in 14 cycles)         |          | a tile's beats at an average of at   | ``slow_sink``              |

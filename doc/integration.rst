@@ -305,10 +305,12 @@ At the top, each partition loads its supply pins with its sign-off cell
 power plus its SRAMs at the specification's IR figures (60.0 mW a
 partition), as the specification's power section gives. The top level's
 sign-off analysis joins that load to the middle of each of the partition's
-M6 straps, where it crowds into a few M7 vias, so the top's share is
-measured with the project's own model of the top grid (``make
-partition-ir``), which spreads it over all the partition's supply vias and
-is checked against the sign-off analysis at the top's own cells.
+M6 straps. The top's M7 straps stand every 5.4 um over the partitions, with
+a VDD and a VSS strap beside each partition's centre line, so that the
+partition's M6 pins carry their current at most 2.7 um to a via. The
+project's own model of the top grid (``make partition-ir``) spreads the load
+over all the partition's supply vias and is checked against the sign-off
+analysis at the top's own cells; it must read within the same share.
 
 9 Display sink rate
 ===================
@@ -472,13 +474,6 @@ The items in the following table are open. Each stands in
 +--------------------------------+--------------------------------------------------------------+
 | Item                           | State                                                        |
 +================================+==============================================================+
-| Static IR drop of the top      | The sign-off command joins each partition's load to the      |
-| level (``hge_top:ir:drop/*``)  | middle of every one of its M6 supply straps, so the current  |
-|                                | crowds into the M7 vias next to the partition's centre line  |
-|                                | and the command reads the drop there. The project's own      |
-|                                | model spreads the load over all the partition's supply vias  |
-|                                | and stands in (section 12)                                   |
-+--------------------------------+--------------------------------------------------------------+
 | Top global route               | The global route of the top ends with gcell edges over their |
 |                                | derated capacity at the mouths of the kernel channel before  |
 |                                | detailed routing, which then routes clean (section 12)       |

@@ -778,7 +778,8 @@ Level       Layers   Use
 ==========  =======  ============================================================
 Partition   M1, M2   Standard-cell rails
 Partition   M5, M6   Straps, with the partition's power pins on the M6 straps
-Top         M7       Straps over the whole die, reaching the partitions' M6 pins
+Top         M7       Straps over the whole die, at half pitch over the partitions
+                     (5.4 um) to reach their M6 pins
 Top         M8, M9   Straps fed from the supply bumps
 ==========  =======  ============================================================
 
