@@ -450,12 +450,15 @@ def collect(args):
 
     # IR drop
     part_ir = figure(part, "ir_drop_pct", part_path)
-    worst_top = max(top_grid_ir.values())
+    top_ir = figure(top, "ir_drop_pct", top_path)
+    worst_top = max(top_ir, *top_grid_ir.values())
     lines += ["The static drop of each rail adds over the levels as given in the following table.",
-              "The top's figure is that of the project's own model of the top grid at the",
-              "partitions' supply pins, because the sign-off command joins each partition's load to",
-              "the middle of its M6 straps, where it crowds into a few vias.", ""]
+              "The top's grid is given twice: by the sign-off command, which joins each partition's",
+              "load to the middle of its M6 straps, and by the project's own model of the top grid",
+              "at the partitions' supply pins, which spreads that load over all their supply vias.",
+              "The sum takes the larger of the top's figures.", ""]
     ir_rows = [("Partition, worst rail (sign-off)", f"{part_ir:.2f}"),
+               ("Top level, worst rail (sign-off)", f"{top_ir:.2f}"),
                ("Top grid at the partitions' pins, VDD", f"{top_grid_ir['VDD']:.2f}"),
                ("Top grid at the partitions' pins, VSS", f"{top_grid_ir['VSS']:.2f}"),
                ("Sum of the two levels' worst rails", f"{part_ir + worst_top:.2f}"),
