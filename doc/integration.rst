@@ -14,9 +14,10 @@ display pipeline and is configured over APB. Its ports and registers are
 given in the Chachalaca-HGE interface, and its structure in the
 Chachalaca-HGE specification.
 
-The block is not signed off, because the static IR drop of the top level is
-open (section 13). The figures measured on the last sign-off run of each
-level stand in section 12, which is generated from that run's reports.
+Both levels give SIGNOFF PASS in run release-2 (commit 6378857); the items
+still open are listed in section 13. The figures measured on the last
+sign-off run of each level stand in section 12, which is generated from that
+run's reports.
 
 2 Outline and placement
 =======================

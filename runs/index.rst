@@ -43,6 +43,12 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | release-1  | hge_top 34eace2     | signoff  | +18.6     | 0        | +7.8   | 29 edges  | 0    | 4,679        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| route-5    | hge_top 25ee82a     | partial  | +18.6     | 0        | +7.8   | 29 edges  | 0    | 4,679        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-2  | hge_part 6378857    | signoff  | +19.7     | 0        | +16.3  | 0         | 0    | 8,493        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-2  | hge_top 6378857     | signoff  | +18.6     | 0        | +7.8   | 29 edges  | 0    | 4,679        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -62,6 +68,13 @@ The records are:
   project's grid model against the sign-off command.
 * `release-1 <release-1.rst>`_: make signoff end to end from a fresh clone,
   the release runs and CI, the figures of release 1.0.
+* `route-5 <route-5.rst>`_: the top's M7 straps over the partitions, which
+  bring the sign-off IR drop within its limit, and the study of the global
+  route at the kernel channel's mouths.
+* `release-2 <release-2.rst>`_: make signoff end to end from a fresh clone
+  with SIGNOFF PASS at both levels, the release run and CI, the figures of
+  release 1.1.
 
 ``signoff.csv`` holds the main figures of each level's last whole run, as the
-sign-off command writes them with ``--record``; they are those of release-1.
+sign-off command writes them with ``--record``; they are those of release-2,
+which equal release-1's.

@@ -49,9 +49,10 @@ each net inside the outline, against 1,345.
 
 The top was rebuilt from its grid stage on the release-1 partition and
 synthesis (commit 25ee82a) and checked by a partial sign-off run
-(``--only grid,routing,ir,drc,lvs,macros,slack,electrical``). Its figures
-equal those of an experiment run of the same change before it was
-committed.
+(``--only grid,routing,ir,drc,lvs,macros,slack,electrical``), in which all
+eight checks passed (setup +18.6 ps at SS, hold +7.8 ps at FF, DRC and the
+traced LVS clean). Its IR figures equal those of an experiment run of the
+same change before it was committed.
 
 ======================================  ================  ================
 Figure                                  release-1         this change
