@@ -155,4 +155,46 @@ mouths. Moving the full-capacity region's edge moved the overflowed row with
 it, or to the other mouth. The one change that lowered the count (21)
 left the detailed router with violations, so it was not adopted.
 
-The pending row ``top-global-route`` stays with this record's figures.
+2.3 The channel's region adjustment
+-----------------------------------
+
+After run release-2, one more experiment left out the channel's region
+adjustment (``flow/top/route_capacity.tcl``), which since route-3 was meant
+to keep the channel's full capacity on M2 to M5. The router's resource
+table shows that the adjustment does the opposite: with it the derated
+resources are lower, not higher.
+
+=====  ==================  =====================
+Layer  With the region     Without the region
+=====  ==================  =====================
+M2     532,835             533,525
+M3     715,404             716,041
+M4     534,183             534,799
+M5     852,750             855,547
+=====  ==================  =====================
+
+A second try with a region of share 0 for M6 over the kernel macros
+lowered M6 from 618,768 to 612,244 and gave 606 overflowed edges, which
+confirms that a region adjustment of 0 takes capacity away. Without the
+channel region the row of overflowed edges at the channel's top mouth is
+gone, and the route stage's first global route ends with 11 edges: six
+horizontal ones at the macros' channel-facing edges (M6 alone, one track
+over) and five vertical ones inside the channel at y = 146 to 148 um, one
+track over. With the upper layers' derating also lowered from 0.15 to
+0.10, which the six M6 edges bind, it ends with 3.
+
+=================================================  ========  ==================
+Change                                             Edges     Final stage
+=================================================  ========  ==================
+None (release-2)                                   29        +14.9 / +7.8 ps
+Channel region left out                            11        +14.2 / +8.5 ps
+Same, upper layers derated by 0.10 (from 0.15)     3         +14.9 / +8.2 ps
+=================================================  ========  ==================
+
+Detailed routing was clean in both experiments. Neither is adopted in
+release 1.1, because a change of the top's layout needs a whole sign-off
+run of its own, and none could follow in the same session. The settings'
+comments now say what the region adjustment does.
+
+The pending row ``top-global-route`` stays, with release-2's figure and
+these experiments' best.

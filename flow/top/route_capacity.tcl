@@ -3,7 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Every kernel macro pin leaves on its own M4 track into the channel between
-# the kernel columns, so the channel keeps its full capacity on M2 to M5.
+# the kernel columns. The region adjustment below was meant to keep the
+# channel's full capacity on M2 to M5, but the router's region adjustment
+# takes capacity away even at a share of 0: with it, the derated resources
+# of M2 to M5 are about 0.3% lower, and the overflow at the channel's mouths
+# comes with it (run record route-5, section 2.3).
 set_global_routing_layer_adjustment $route_lower_layers $route_adjustment_low
 set_global_routing_layer_adjustment $route_upper_layers $route_adjustment_up
 set die_middle [expr {[microns [[[ord::get_db_block] getDieArea] xMax]] / 2.0}]

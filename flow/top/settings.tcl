@@ -205,8 +205,9 @@ set eco_setup_target    10
 # Routing
 # ----------------------------------------------------------------------------
 
-# M1 serves pin access only. The kernel channel keeps its whole capacity on
-# the layers that reach the macro pins, up to this distance beyond the edges.
+# M1 serves pin access only. The kernel channel gets a region adjustment on
+# the layers that reach the macro pins, up to this distance beyond the
+# edges, which cuts its capacity rather than keeping it (route_capacity.tcl).
 set route_signal_layers  M2-M7
 set route_lower_layers   M2-M5
 set route_upper_layers   M6-M7
