@@ -178,5 +178,6 @@ Both release runs compare every recorded figure with ``runs/signoff.csv``
 partition's pending rows are none; the top's one row, the global route's
 overflow, is the project's own and no check of the sign-off command.
 
-CI (``.ci/run`` with an empty ``HOME``, on commit c6a8209, whose design
-inputs equal 6378857's) passed its 16 steps in 1,836 s.
+CI (``.ci/run`` with an empty ``HOME``) passed its 16 steps on commit
+c6a8209, whose design inputs equal 6378857's, in 1,836 s, and again on
+commit a95d3c3, this record's, in 1,705 s.
