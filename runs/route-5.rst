@@ -191,10 +191,25 @@ Channel region left out                            11        +14.2 / +8.5 ps
 Same, upper layers derated by 0.10 (from 0.15)     3         +14.9 / +8.2 ps
 =================================================  ========  ==================
 
-Detailed routing was clean in both experiments. Neither is adopted in
-release 1.1, because a change of the top's layout needs a whole sign-off
-run of its own, and none could follow in the same session. The settings'
-comments now say what the region adjustment does.
+Detailed routing was clean in both experiments. The second was also taken
+through a whole sign-off run of the top (``signoff run
+signoff/hge_top.toml --record`` in a scratch clone of commit c5c937a with
+those two settings changed, on release-2's partition and synthesis):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3078 s
+   PASS  faults       4 of 4 items passed, 162 s
+   SIGNOFF PASS hge_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+   setup_slack_ns=0.011682 hold_slack_ns=0.008008 cell_area_um2=4648.5
+
+Its top setup slack is +11.7 ps against release-2's +18.6 ps (6.9 ps
+less), hold +8.0 ps against +7.8 ps, and the IR drop is unchanged. Flat
+timing and the project's own steps were not run on it. Neither change is
+adopted in release 1.1: the layout change needs ``make signoff`` end to
+end, and the loss of top setup needs its cause read from the paths first;
+neither could follow in the same session. The settings' comments now say
+what the region adjustment does.
 
 The pending row ``top-global-route`` stays, with release-2's figure and
 these experiments' best.
