@@ -84,6 +84,20 @@ foreach inst $kernels {
   incr index
 }
 
+# No rows on the pin side of each kernel macro, from the halo out to the strip
+foreach inst $kernels {
+  set box [$inst getBBox]
+  set bottom [microns [$box yMin]]
+  set top    [microns [$box yMax]]
+  if {[microns [$box xMax]] < $center_x} {
+    set edge [microns [$box xMax]]
+    cut_rows_over $edge $bottom [expr {$edge + $macro_halo_x + $kernel_pin_strip}] $top
+  } else {
+    set edge [microns [$box xMin]]
+    cut_rows_over [expr {$edge - $macro_halo_x - $kernel_pin_strip}] $bottom $edge $top
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Source FIFOs
 # ----------------------------------------------------------------------------

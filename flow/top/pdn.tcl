@@ -22,9 +22,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Rails and M5/M6 straps feed the spine cells. M7 runs over the whole die,
-# at half the pitch over the partitions (below), and reaches the partitions'
-# M6 supply pins. M8 and M9 carry the bump supply.
+# Rails and M5/M6 straps feed the spine cells. M7 runs over the whole die but
+# the kernel channel, at half the pitch over the partitions (below), and
+# reaches the partitions' M6 supply pins. M8 and M9 carry the bump supply.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 foreach rail [list $rail_m1 $rail_m2] {
   lassign $rail layer width
@@ -64,7 +64,36 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -default \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# ----------------------------------------------------------------------------
+# Kernel channel
+# ----------------------------------------------------------------------------
+
+# The core's M7 straps stop at the kernel channel over the macros' rows. The
+# channel's vertical tracks carry the kernel rows and write data between the
+# two macro rows, and its cells take supply from the M6 straps, which reach
+# the M7 straps over the macros within 10 um. An obstruction holds the grid
+# generator off the channel and is removed once the grid stands.
+set block  [ord::get_db_block]
+set middle [expr {[[$block getDieArea] xMax] / 2}]
+set channel_left   0
+set channel_right  [[$block getDieArea] xMax]
+set channel_bottom [[$block getDieArea] yMax]
+set channel_top    0
+foreach inst [instances_of_master $kernel_master] {
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle} {
+    set channel_left [expr {max($channel_left, [$box xMax])}]
+  } else {
+    set channel_right [expr {min($channel_right, [$box xMin])}]
+  }
+  set channel_bottom [expr {min($channel_bottom, [$box yMin])}]
+  set channel_top    [expr {max($channel_top, [$box yMax])}]
+}
+set channel_keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+  $channel_left $channel_bottom $channel_right $channel_top]
+
 pdngen
+odb::dbObstruction_destroy $channel_keepout
 
 # ----------------------------------------------------------------------------
 # Results

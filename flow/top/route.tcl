@@ -23,8 +23,27 @@ set_routing_layers -signal $route_signal_layers -clock $htree_layers
 # ----------------------------------------------------------------------------
 
 # The guides are made again from the saved placement with the same capacities.
+# The database keeps the congestion markers of earlier stages' global routes,
+# which the report would repeat, so they are removed first; the router writes
+# no report without congestion. Any gcell edge over its derated capacity
+# stops the stage ahead of the detailed route.
 source flow/top/route_capacity.tcl
-global_route -congestion_report_file $report_dir/6_route_congestion.rpt -allow_congestion
+set block [ord::get_db_block]
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+set congestion_report $report_dir/6_route_congestion.rpt
+file delete -force $congestion_report $report_dir/6_route_repair_congestion.rpt
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+set markers [$block findMarkerCategory "Global route"]
+set overflow_edges [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+if {$overflow_edges > 0} {
+  error "global route: $overflow_edges gcell edges over derated capacity ahead of detailed routing"
+}
+set out [open $congestion_report w]
+puts $out "0 gcell edges over derated capacity"
+close $out
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -56,7 +75,7 @@ model_partitions slow
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/6_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/6_route_repair_congestion.rpt
 detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1
 

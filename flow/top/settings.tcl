@@ -45,6 +45,11 @@ set kernel_channel     19.5
 set kernel_stack_gap   10.0
 set kernel_orients     {MY R0}
 
+# Each kernel macro's 530 pins leave its channel edge on M4 at 0.14 um pitch
+# and turn within the first gcells. Rows stop this far beyond the halo on
+# that edge, so that no cell takes those gcells' tracks.
+set kernel_pin_strip   2.0
+
 # Source FIFOs: one beside each partition's spine edge, pins toward the spine centre
 set fifo_master        fakeram_256x64
 set fifo_edge_gap      8.0
@@ -205,17 +210,15 @@ set eco_setup_target    10
 # Routing
 # ----------------------------------------------------------------------------
 
-# M1 serves pin access only. The kernel channel gets a region adjustment on
-# the layers that reach the macro pins, up to this distance beyond the
-# edges, which cuts its capacity rather than keeping it (route_capacity.tcl).
+# M1 serves pin access only. Over the kernel macros M6 is the only free
+# horizontal layer, and the wires that leave the kernel channel to run
+# vertically over the macros cross the macro edges on it; a derating of 0.10
+# leaves 8 of its 9 tracks a gcell there (run record route-6).
 set route_signal_layers  M2-M7
 set route_lower_layers   M2-M5
 set route_upper_layers   M6-M7
 set route_adjustment_low 0.25
-set route_adjustment_up  0.15
-set channel_layers       {M2 M3 M4 M5}
-set channel_adjustment   0.0
-set channel_reach        1.0
+set route_adjustment_up  0.10
 set route_bottom_layer   M2
 set route_top_layer      M7
 set extraction_rules     rcx_patterns.rules
