@@ -11,8 +11,9 @@
 # (macro_mw.hge_part in the generated fragment PART_LOAD),
 # spread evenly over the vias that join its M6 pins to the top's M7 straps;
 # each of the top's own instances draws its power from the top run's
-# instance table (TOP_POWER) at the spine's M6-M7 via nearest to it, and a
-# macro over the vias under its outline. The bumps' feed points (the sign-off
+# instance table (TOP_POWER) at the spine's M5-M6 via nearest to it, where
+# its rails' current reaches the M6 straps, and a macro over the M5-M6 vias
+# under its outline. The bumps' feed points (the sign-off
 # configuration fragment BUMPS) hold the supply. Straps and vias are read from
 # the routed DEF, pins from the partition's LEF; sheet and via resistances
 # come from the platform's RC settings and the flow's M8 and M9 values.
@@ -25,7 +26,7 @@
 # With IR_DIR, the sign-off command's ir folder of the same top run, the model
 # is compared with the command where both apply: at the top's own cells in
 # the spine, well away from the partitions, whose power the command draws at
-# one node each. The model's drop at the nearest spine via must lie within
+# one node each. The model's drop at the nearest M5-M6 via must lie within
 # COMPARE_TOLERANCE_MV of the command's drop at the cell; the command's part
 # below M6 (the spine's rails, a fraction of a millivolt) is in that allowance.
 
@@ -38,6 +39,7 @@ VDD_VOLTS = 0.7
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 LAYERS = ["M6", "M7", "M8", "M9"]
 VIA_BELOW = {"M6": None, "M7": "V6", "M8": "V7", "M9": "V8"}
+FEED_VIA = ("M5", "M6")
 
 # Comparison with the sign-off command: cells this far from a partition's
 # outline are left out, and the drops may differ by this much
@@ -118,6 +120,7 @@ def read_def(path):
         name = net_text.split()[0]
         stripes = []
         vias = []
+        feeds = []
         for layer, width, x1, y1, x2, y2 in re.findall(
                 r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)",
                 net_text):
@@ -138,7 +141,9 @@ def read_def(path):
             (lower, cut, upper), cuts = via_cuts[via]
             if lower in LAYERS and upper in LAYERS:
                 vias.append((float(x) / units, float(y) / units, lower, upper, cut, cuts))
-        nets[name] = (stripes, vias)
+            elif (lower, upper) == FEED_VIA:
+                feeds.append((float(x) / units, float(y) / units))
+        nets[name] = (stripes, vias, feeds)
     return parts, nets
 
 
@@ -380,7 +385,7 @@ def solve(count, branches, fixed, loads):
     return result
 
 
-def analyse(net, parts, shapes, vias, part_size, pins, bumps, sheet, via_ohms, part_amps, top_loads):
+def analyse(net, parts, shapes, vias, feeds, part_size, pins, bumps, sheet, via_ohms, part_amps, top_loads):
     network = Network()
     width, height = part_size
     shapes = list(shapes)
@@ -407,11 +412,16 @@ def analyse(net, parts, shapes, vias, part_size, pins, bumps, sheet, via_ohms, p
         first = network.node(below, position_on(shapes[below], x, y))
         second = network.node(above, position_on(shapes[above], x, y))
         network.connect(first, second, via_ohms[cut] / cuts)
-        if lower == "M6":
-            if below in part_of_shape:
-                part_vias[part_of_shape[below]].append(first)
-            else:
-                spine_vias.append(first)
+        if lower == "M6" and below in part_of_shape:
+            part_vias[part_of_shape[below]].append(first)
+
+    # the spine's cells reach the M6 straps through the M5-M6 vias
+    for x, y in feeds:
+        shape = containing(shapes, "M6", x, y)
+        if shape is None or shape in part_of_shape:
+            unplaced += 1
+            continue
+        spine_vias.append(network.node(shape, position_on(shapes[shape], x, y)))
 
     # bump points on the M9 straps
     fixed = set()
@@ -438,7 +448,7 @@ def analyse(net, parts, shapes, vias, part_size, pins, bumps, sheet, via_ohms, p
             loads[node] = loads.get(node, 0.0) + part_amps / len(nodes)
     if top_loads:
         if not spine_vias:
-            fail("no M6-M7 via of %s in the spine" % net)
+            fail("no M5-M6 via of %s in the spine" % net)
         positions = numpy.array([network_position(shapes, network, node) for node in spine_vias])
         cells = []
         for x1, y1, milliwatts, x2, y2 in top_loads:
@@ -476,7 +486,7 @@ def analyse(net, parts, shapes, vias, part_size, pins, bumps, sheet, via_ohms, p
 
 
 def compare(net, cells, spine):
-    """The model's drop at the nearest spine via against the command's at each cell."""
+    """The model's drop at the nearest M5-M6 via against the command's at each cell."""
     points = numpy.array([(x, y) for x, y, _ in spine])
     model = numpy.array([drop for _, _, drop in spine])
     differences = []
@@ -492,7 +502,7 @@ def compare(net, cells, spine):
     verdict = "PASS" if low <= mean <= high and typical <= COMPARE_TOLERANCE_MV else "FAIL"
     print("%s %s  model against the command at %d spine cells: mean %+.2f mV (%+.1f to %+.1f), "
           "%d%% within %.2f mV (at most %.1f), worst %.2f mV; command's worst there %.2f mV, "
-          "model's worst spine via %.2f mV"
+          "model's worst M5-M6 via %.2f mV"
           % (verdict, net, len(cells), mean, low, high, COMPARE_PERCENTILE, typical,
              COMPARE_TOLERANCE_MV, float(spread.max()), command_worst, float(model.max()) * 1000.0))
     return verdict == "PASS"
@@ -518,9 +528,9 @@ def main():
     for net in ("VDD", "VSS"):
         if net not in nets:
             fail("no special net " + net)
-        stripes, vias = nets[net]
+        stripes, vias, feeds = nets[net]
         worst_part, worst, count, unplaced, spine = analyse(
-            net, parts, stripes, vias, (width, height), pins, read_bumps(bumps_path, net),
+            net, parts, stripes, vias, feeds, (width, height), pins, read_bumps(bumps_path, net),
             sheet, via_ohms, part_mw / 1000.0 / VDD_VOLTS, top_loads)
         for name in sorted(worst_part):
             drop, (x, y) = worst_part[name]
