@@ -469,16 +469,12 @@ within 5 ps.
 13 Open items
 =============
 
-The items in the following table are open. Each stands in
-``signoff/pending`` with its figures.
+The item in the following table is open. It is not a target of the block's
+sign-off, so it has no row in ``signoff/pending``.
 
 +--------------------------------+--------------------------------------------------------------+
 | Item                           | State                                                        |
 +================================+==============================================================+
-| Top global route               | The global route of the top ends with gcell edges over their |
-|                                | derated capacity at the mouths of the kernel channel before  |
-|                                | detailed routing, which then routes clean (section 12)       |
-+--------------------------------+--------------------------------------------------------------+
 | Mirrored placement             | Only R0 has been checked. A mirrored second instance needs   |
 |                                | its own bump plan and IR run                                 |
 +--------------------------------+--------------------------------------------------------------+

@@ -690,11 +690,17 @@ left column is mirrored so that every pin edge faces the 19.5 um channel
 between the columns, from which the shared row register feeds the kernel bus
 to both sides, and the two rows stand 10 um apart. The channel carries the
 macros' read and write data and the kernel bus to the port registers below
-and above the block, and its two mouths are where global routing is
-tightest. At 13.5 um with the rows 4 um apart, 105 gcell edges overflowed;
-the wider channel and gap, with the gap kept free of cells, bring this to
-about 30 (run record route-4). The 5 um left between each column and the
-partitions carries the kernel pins' wires behind the macros. The source
+and above the block, and it is where global routing is tightest: at its
+tightest row about 880 nets cross it vertically. At 13.5 um with the rows
+4 um apart, 105 gcell edges overflowed; the wider channel and gap, with the
+gap kept free of cells, brought this to 29 (run record route-4). Rows stop
+3 um beyond the halo on each macro's pin side, so that the pins' wires turn
+in gcells free of cells, the core's M7 straps stay off the channel over the
+macro rows, and M6 and M7 are derated by 0.10 for global routing, since M6
+is the only free horizontal layer over the macros. With these no gcell edge
+is over its derated capacity ahead of detailed routing (run record route-6).
+The 5 um left between each column and the partitions carries the kernel
+pins' wires behind the macros. The source
 FIFOs (16.72 x 42 um) stand below and above the kernel block, each beside the spine edge of its partition, with
 their pins toward the spine center. Every macro blocks M1 to M4 only, so the
 clock bars on M6 and M7 and the power straps pass over them.
@@ -720,7 +726,11 @@ trunk runs from the south clock pin up the spine to the H center at
 (198, 165). The H bar runs on M7 at x = 198 from y = 80 to y = 250, in the
 channel of the kernel block, and two M6 bars at y = 80 and y = 250 end at the
 four partition clock pins. The top's own flops and SRAMs hang on local trees
-below taps on these bars, delayed to match the partitions' sinks.
+below taps on these bars, delayed to match the partitions' sinks. A clock
+gate whose own tree would bring its registers in late takes its clock from
+the bar at the nearest tap buffer instead, one buffer level up, and a delay
+chain behind it brings its registers back to the target; the output
+CORDIC's gate (785 registers) needs this (run record release-3).
 
 The clock budgets at SS are given in the following table, beside the
 figures measured flat over both levels at SS and FF in run release-1
@@ -778,8 +788,8 @@ Level       Layers   Use
 ==========  =======  ============================================================
 Partition   M1, M2   Standard-cell rails
 Partition   M5, M6   Straps, with the partition's power pins on the M6 straps
-Top         M7       Straps over the whole die, at half pitch over the partitions
-                     (5.4 um) to reach their M6 pins
+Top         M7       Straps over the whole die but the kernel channel, at half
+                     pitch over the partitions (5.4 um) to reach their M6 pins
 Top         M8, M9   Straps fed from the supply bumps
 ==========  =======  ============================================================
 

@@ -49,6 +49,12 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | release-2  | hge_top 6378857     | signoff  | +18.6     | 0        | +7.8   | 29 edges  | 0    | 4,679        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| route-6    | hge_top 63bae8f     | route    | +15.1     | 0        | +9.6   | 0         | 0    | 4,778        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-3  | hge_part d34f9df    | signoff  | +19.7     | 0        | +16.3  | 0         | 0    | 8,493        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-3  | hge_top d34f9df     | signoff  | +17.9     | 0        | +9.6   | 0         | 0    | 4,578        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -74,6 +80,12 @@ The records are:
 * `release-2 <release-2.rst>`_: make signoff end to end from a fresh clone
   with SIGNOFF PASS at both levels, the release run and CI, the figures of
   release 1.1.
+* `route-6 <route-6.rst>`_: the causes of the top's last global-route
+  overflow and the four changes after which the route stage's first global
+  route ends with none.
+* `release-3 <release-3.rst>`_: make signoff on the cleared kernel channel,
+  SIGNOFF PASS at both levels with two own steps failed (the skew over both
+  levels and the grid model's check), and their fixes.
 
 ``signoff.csv`` holds the main figures of each level's last whole run, as the
 sign-off command writes them with ``--record``; they are those of release-2,
