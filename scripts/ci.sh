@@ -10,26 +10,8 @@ THREADS=${THREADS:-4}
 OUT=build/ci
 mkdir -p "$OUT"
 
-passed=0
-failed=0
-failures=()
-
-# One step: its name, then the command. The output goes to a log of its own.
-step() {
-  local name=$1
-  shift
-  local log="$OUT/$name.log"
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/    /'
-  fi
-}
+STEP_LABEL=ci
+source scripts/steps.sh
 
 # A sign-off run passes with SIGNOFF PASS, OPEN or PARTIAL (exit 0).
 signoff_step() {

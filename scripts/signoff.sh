@@ -18,26 +18,8 @@ RUN_NAME=${RUN_NAME:-signoff}
 OUT=build/signoff-steps
 mkdir -p "$OUT"
 
-passed=0
-failed=0
-failures=()
-
-# One step: its name, then the command. The output goes to a log of its own.
-step() {
-  local name=$1
-  shift
-  local log="$OUT/$name.log"
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "signoff: PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "signoff: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/    /'
-  fi
-}
+STEP_LABEL=signoff
+source scripts/steps.sh
 
 # A whole sign-off run of one level passes with SIGNOFF PASS, or with
 # SIGNOFF OPEN where every open item stands on a pending row whose reason
