@@ -162,31 +162,6 @@ foreach tap $local_taps {
     [$tap getName] [llength $registers] [llength $cells] $arrival]
 }
 
-# A gate whose tree alone brings its registers in later than the target takes
-# its clock one level up, from the H-tree bar at the nearest tap buffer, and
-# the chain below brings it back to the target. The output CORDIC's 785
-# registers behind one gate came in 15 ps late at this stage and set the skew
-# over both levels at sign-off (run record release-3).
-foreach gate $gates {
-  set registers [dict get [tree_loads [gated_net $gate]] registers]
-  if {![llength $registers] || [mean_arrival $registers slow] <= $target + $insertion_tolerance} continue
-  set clock_pin [$gate findITerm CLK]
-  lassign [$clock_pin getAvgXY] found gate_x gate_y
-  set nearest ""
-  foreach tap $local_taps {
-    lassign [[[net_driver $tap] findITerm A] getAvgXY] found x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance [[[net_driver $tap] findITerm A] getNet]]
-    }
-  }
-  set bar_net [lindex $nearest 1]
-  $clock_pin disconnect
-  $clock_pin connect $bar_net
-  estimate_parasitics -placement
-  puts [format "cts: gate %-40s clock from %s" [$gate getName] [$bar_net getName]]
-}
-
 foreach gate $gates {
   set registers [dict get [tree_loads [gated_net $gate]] registers]
   if {![llength $registers]} continue

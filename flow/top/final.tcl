@@ -43,24 +43,10 @@ write_spef $result_dir/6_final.spef
 partition_timing
 report_stage_timing $report_dir/6_final_timing.rpt model_partitions
 
-# Gates hang below the taps, or on the H-tree bars where their own tree is
-# deep (cts.tcl).
 set taps [local_tap_nets]
 set gates {}
-set bars {}
 foreach tap $taps {
   set gates [concat $gates [dict get [tree_loads $tap] gates]]
-  set bar [[[net_driver $tap] findITerm A] getNet]
-  if {$bar ni $bars} {
-    lappend bars $bar
-  }
-}
-foreach bar $bars {
-  foreach iterm [$bar getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates [$iterm getInst]
-    }
-  }
 }
 set sram_clocks {}
 foreach master $macro_masters {

@@ -48,7 +48,7 @@ set kernel_orients     {MY R0}
 # Each kernel macro's 530 pins leave its channel edge on M4 at 0.14 um pitch
 # and turn within the first gcells. Rows stop this far beyond the halo on
 # that edge, so that no cell takes those gcells' tracks.
-set kernel_pin_strip   3.0
+set kernel_pin_strip   2.0
 
 # Source FIFOs: one beside each partition's spine edge, pins toward the spine centre
 set fifo_master        fakeram_256x64
