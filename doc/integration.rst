@@ -469,12 +469,17 @@ within 5 ps.
 13 Open items
 =============
 
-The item in the following table is open. It is not a target of the block's
-sign-off, so it has no row in ``signoff/pending``.
+The items in the following table are open. The skew stands in
+``signoff/pending`` with its figure; the mirrored placement is not a target
+of the block's sign-off.
 
 +--------------------------------+--------------------------------------------------------------+
 | Item                           | State                                                        |
 +================================+==============================================================+
+| Skew over both levels          | 122.6 ps at SS against at most 120 ps, from a partition's    |
+|                                | transfer-table SRAM clock to the output CORDIC's latest      |
+|                                | register (section 12)                                        |
++--------------------------------+--------------------------------------------------------------+
 | Mirrored placement             | Only R0 has been checked. A mirrored second instance needs   |
 |                                | its own bump plan and IR run                                 |
 +--------------------------------+--------------------------------------------------------------+

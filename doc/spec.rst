@@ -694,7 +694,7 @@ and above the block, and it is where global routing is tightest: at its
 tightest row about 880 nets cross it vertically. At 13.5 um with the rows
 4 um apart, 105 gcell edges overflowed; the wider channel and gap, with the
 gap kept free of cells, brought this to 29 (run record route-4). Rows stop
-3 um beyond the halo on each macro's pin side, so that the pins' wires turn
+2 um beyond the halo on each macro's pin side, so that the pins' wires turn
 in gcells free of cells, the core's M7 straps stay off the channel over the
 macro rows, and M6 and M7 are derated by 0.10 for global routing, since M6
 is the only free horizontal layer over the macros. With these no gcell edge
@@ -726,11 +726,7 @@ trunk runs from the south clock pin up the spine to the H center at
 (198, 165). The H bar runs on M7 at x = 198 from y = 80 to y = 250, in the
 channel of the kernel block, and two M6 bars at y = 80 and y = 250 end at the
 four partition clock pins. The top's own flops and SRAMs hang on local trees
-below taps on these bars, delayed to match the partitions' sinks. A clock
-gate whose own tree would bring its registers in late takes its clock from
-the bar at the nearest tap buffer instead, one buffer level up, and a delay
-chain behind it brings its registers back to the target; the output
-CORDIC's gate (785 registers) needs this (run record release-3).
+below taps on these bars, delayed to match the partitions' sinks.
 
 The clock budgets at SS are given in the following table, beside the
 figures measured flat over both levels at SS and FF in run release-1

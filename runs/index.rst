@@ -55,6 +55,10 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | release-3  | hge_top d34f9df     | signoff  | +17.9     | 0        | +9.6   | 0         | 0    | 4,578        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-4  | hge_part 8dae8a8    | signoff  | +19.7     | 0        | +16.3  | 0         | 0    | 8,493        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-4  | hge_top 8dae8a8     | signoff  | +24.9     | 0        | +8.5   | 0         | 0    | 4,615        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -85,8 +89,12 @@ The records are:
   route ends with none.
 * `release-3 <release-3.rst>`_: make signoff on the cleared kernel channel,
   SIGNOFF PASS at both levels with two own steps failed (the skew over both
-  levels and the grid model's check), and their fixes.
+  levels and the grid model's check), and their fixes. Its flow is the one
+  that landed, and its figures are those of ``signoff.csv``.
+* `release-4 <release-4.rst>`_: the late clock gate hung on the H-tree bar,
+  which met the skew and broke flat setup on the phase stream's outputs, and
+  was reverted.
 
-``signoff.csv`` holds the main figures of each level's last whole run, as the
-sign-off command writes them with ``--record``; they are those of release-2,
-which equal release-1's.
+``signoff.csv`` holds the main figures of each level's last whole run of the
+landed flow, as the sign-off command writes them with ``--record``; they are
+those of release-3.

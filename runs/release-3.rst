@@ -64,16 +64,17 @@ with no delay stage left to take out, and 545 ps after routing. The other
 clock figures passed: insertion 548.4 ps (limit 640), partition taps within
 2.2 ps, hold buffers 2.7% of the top's cell area, SLVT 7.4% of its cells.
 
-Fix (commit cfed2d6): a gate whose registers arrive later than the target
-plus the tolerance takes its clock from the H-tree bar at the nearest tap
-buffer, one buffer level up, and its delay chain brings it back to the
-target. The change moved the CORDIC gate and, in the rebuild, the kernel's
-row gate to the lower bar. With the 2 um pin strip it left 2 gcell edges
-over capacity ahead of detailed routing, so the strip went to 3 um, which
-had ended with none in route-6 as well. In the flow's final-stage report
-the CORDIC's registers then arrive at 497 to 511 ps (515 to 545 here), and
-the partition taps spread by 11.7 ps (2.1 here), since the two gates load
-the lower bar; the limit is 15 ps.
+Fix tried (commit cfed2d6): a gate whose registers arrive later than the
+target plus the tolerance takes its clock from the H-tree bar at the
+nearest tap buffer, one buffer level up, and its delay chain brings it back
+to the target. The change moved the CORDIC gate and, in the rebuild, the
+kernel's row gate to the lower bar. With the 2 um pin strip it left 2 gcell
+edges over capacity ahead of detailed routing, so the strip went to 3 um,
+which had ended with none in route-6 as well. Run release-4 built it: the
+skew was met, but the lower bar's two gates made the lower taps 11.7 ps
+later than the upper ones, and the flat timing then failed on the phase
+stream's outputs. The change was reverted (commit 4407e2c), and the skew
+miss stands in ``signoff/pending`` (``clock-skew``).
 
 3 The grid model against the command
 ====================================
@@ -120,5 +121,10 @@ Top power, TT workload     302.7 mW          302.3 mW
 Gcell edges over capacity  29                0
 =========================  ================  ================
 
-The hand-off views agree with the run within 2.6 ps (SS setup). Neither fix
-was run through the whole of ``make signoff`` here; run release-4 does that.
+The hand-off views agree with the run within 2.6 ps (SS setup).
+
+The landed flow is this run's (the revert in 4407e2c restores it), so its
+figures stand in ``runs/signoff.csv``, the datasheet's generated section and
+the README. Its own steps are those of this run, except the grid model,
+whose new version passed on this run's outputs as section 3 gives; the
+whole of ``make signoff`` was not run again on the landed commit.

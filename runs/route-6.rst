@@ -106,8 +106,8 @@ for a cause that was not found.
 
 Commit 63bae8f adopts the row with the 2 um strip, no M7 straps over the
 channel and the upper layers at 0.10. The 3 um strip also ended with none,
-but cost 2 ps of setup at the final stage; it replaced the 2 um strip after
-release-3 (section 5).
+but cost 2 ps of setup at the final stage; it replaced the 2 um strip
+for one run after release-3 (section 5).
 
 * ``flow/top/route_capacity.tcl`` sets the layer shares only.
 * ``flow/top/floorplan.tcl`` cuts the rows on the pin side of each kernel
@@ -152,11 +152,14 @@ Pin strip              grt   route  Final (ps)      Taps spread (ps)
 3 um (adopted)         0     0      +16.1 / +8.5    11.7
 =====================  ====  =====  ==============  ================
 
-The 3 um strip was adopted. It also gave none with the earlier tree
-(section 3), and it is the only setting of these with no overflow at
-either global route. The partition taps spread by 11.7 ps there, against a
-limit of 15 ps, because the CORDIC's gate and the kernel row register's
-gate now load the lower bar.
+The 3 um strip was taken with that change (commit cfed2d6). It also gave
+none with the earlier tree (section 3), and it is the only setting of these
+with no overflow at either global route. The partition taps spread by
+11.7 ps there, against a limit of 15 ps, because the CORDIC's gate and the
+kernel row register's gate then load the lower bar. Run release-4 built it,
+and the flat timing failed on the phase stream's outputs as a result of
+that spread, so the change and the 3 um strip were reverted (commit
+4407e2c): the landed flow is that of release-3, with the 2 um strip.
 
 6 Not checked here
 ==================
