@@ -128,3 +128,6 @@ figures stand in ``runs/signoff.csv``, the datasheet's generated section and
 the README. Its own steps are those of this run, except the grid model,
 whose new version passed on this run's outputs as section 3 gives; the
 whole of ``make signoff`` was not run again on the landed commit.
+
+CI (``.ci/run`` with an empty ``HOME``) passed its 16 steps on commit
+dd2a579, whose flow equals this run's, in 1,843 s.
