@@ -372,6 +372,31 @@ proc tap_of_net {net taps} {
   return $net
 }
 
+# Last net of the delay chain at the root of a tree: the net below which the
+# tree builder's buffers start
+proc chain_end {net keep} {
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [keep_load [$iterm getInst] $keep]} continue
+      $iterm getInst
+    }]
+    if {[llength $loads] != 1 || ![string match *_delay* [[lindex $loads 0] getName]]} {
+      return $net
+    }
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+  }
+}
+
+# Local tap in the row of the die where an instance stands, on the side of
+# the tap given
+proc row_tap {inst tap} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set row [expr {$y < [[$block getDieArea] yMax] / 2 ? "lower" : "upper"}]
+  regexp {_(west|east)$} [$tap getName] match side
+  $block findNet clock_local_${row}_$side
+}
+
 # Tap of the register clocked most often among those given
 proc register_tap {registers taps} {
   set leaves {}

@@ -20,6 +20,95 @@ set_routing_layers -signal $route_signal_layers -clock $htree_layers
 source flow/top/route_capacity.tcl
 unset_dont_use [get_lib_cells $hold_cells]
 
+# Each incremental global route below starts from no congestion markers and
+# must end with none, as the route stage's does, before its detailed route.
+proc clear_route_markers {} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+}
+
+proc check_route_overflow {} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  set edges [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+  if {$edges > 0} {
+    error "incremental global route: $edges gcell edges over derated capacity ahead of detailed routing"
+  }
+}
+
+file delete -force $report_dir/6_3_eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Clock gate feeds
+# ----------------------------------------------------------------------------
+
+# The clock tree stage moves each clock gate to the centre of its registers
+# and leaves it on the tap that the placer gave it. A gate that then stands
+# in the other row of the die is fed here from that row's tap on the same
+# side: the output CORDIC's gate stood 180 um below its upper tap, and its
+# 785 registers came in last. The old tap loses the long wire and comes in
+# early, so every tree on a changed tap is brought back to the target by
+# delay buffers at the end of its chain, as at the clock tree stage. Moved at
+# the clock tree stage itself, the gate changed the kernel channel's global
+# route enough to leave an edge over capacity.
+estimate_parasitics -placement
+partition_timing
+set local_taps [local_tap_nets]
+set view_dir [dict get $block_views $partition_master]
+set target [expr {[mean_arrival $partition_taps slow] + \
+  [view_insertion $view_dir/${partition_master}_slow.lib $partition_clock_pin]}]
+
+clear_route_markers
+global_route -start_incremental
+set changed_taps {}
+foreach tap $local_taps {
+  foreach gate [dict get [tree_loads $tap] gates] {
+    set clock_pin [$gate findITerm CLK]
+    set feed [row_tap $gate $tap]
+    if {$feed eq $tap} continue
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    lappend changed_taps $tap $feed
+    puts [format "eco: gate %-40s fed from %s" [$gate getName] [$feed getName]]
+  }
+}
+
+set feed_cells {}
+foreach tap [lsort -unique $changed_taps] {
+  set roots [list $tap [$tap getName]]
+  foreach gate [dict get [tree_loads $tap] gates] {
+    lappend roots [gated_net $gate] [string map {. _ \\ {} [ _ ] _} [$gate getName]]
+  }
+  foreach {root base} $roots {
+    set registers [dict get [tree_loads $root] registers]
+    if {![llength $registers]} continue
+    set end [chain_end $root {ICG* *_clock}]
+    set loads [lmap iterm [$end getITerms] {
+      if {[$iterm isOutputSignal] || [keep_load [$iterm getInst] {ICG* *_clock}]} continue
+      [$iterm getInst] getName
+    }]
+    unset_dont_touch $loads
+    lassign [build_delay_chain $end ${base}_feed [list mean_arrival $registers slow] \
+               $target $insertion_tolerance {ICG* *_clock}] end cells arrival
+    set_dont_touch $loads
+    set feed_cells [concat $feed_cells $cells]
+    puts [format "eco: %-44s %4d registers, %d delay stages added, mean arrival %.1f ps" \
+      $base [llength $registers] [llength $cells] $arrival]
+  }
+}
+if {[llength $feed_cells]} {
+  set_dont_touch $feed_cells
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
+check_route_overflow
+if {[llength $changed_taps]} {
+  detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -verbose 1
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -52,6 +141,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$setup >= $eco_setup_target && $hold >= 0.0 && $electrical == 0} {
     break
   }
+  clear_route_markers
   global_route -start_incremental
   model_partitions slow
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -63,6 +153,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
+  check_route_overflow
   detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
 }
