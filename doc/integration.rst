@@ -469,16 +469,16 @@ within 5 ps.
 13 Open items
 =============
 
-The items in the following table are open. The skew stands in
-``signoff/pending`` with its figure; the mirrored placement is not a target
-of the block's sign-off.
+The items in the following table are open. Neither is a target of the
+block's sign-off.
 
 +--------------------------------+--------------------------------------------------------------+
 | Item                           | State                                                        |
 +================================+==============================================================+
-| Skew over both levels          | 122.6 ps at SS against at most 120 ps, from a partition's    |
-|                                | transfer-table SRAM clock to the output CORDIC's latest      |
-|                                | register (section 12)                                        |
+| Kernel channel routing margin  | The top's global route through the kernel channel stands at  |
+|                                | its derated capacity. A change of the spine's cells ahead of |
+|                                | the route stage can leave a gcell edge over it, and the      |
+|                                | stage then stops                                             |
 +--------------------------------+--------------------------------------------------------------+
 | Mirrored placement             | Only R0 has been checked. A mirrored second instance needs   |
 |                                | its own bump plan and IR run                                 |

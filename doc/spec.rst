@@ -699,6 +699,12 @@ in gcells free of cells, the core's M7 straps stay off the channel over the
 macro rows, and M6 and M7 are derated by 0.10 for global routing, since M6
 is the only free horizontal layer over the macros. With these no gcell edge
 is over its derated capacity ahead of detailed routing (run record route-6).
+The margin is a track or two. Each of the 256 row bits crosses a row of the
+channel about four times wherever its register stands (two read data of the
+other macro row, the row to the other row's port registers and the write
+data to the other row's macros), about 1,024 wires against about 990 tracks
+of derated vertical capacity, so a change of the spine's cells ahead of the
+route stage can leave an edge over (run record clock-1).
 The 5 um left between each column and the partitions carries the kernel
 pins' wires behind the macros. The source
 FIFOs (16.72 x 42 um) stand below and above the kernel block, each beside the spine edge of its partition, with
@@ -726,24 +732,28 @@ trunk runs from the south clock pin up the spine to the H center at
 (198, 165). The H bar runs on M7 at x = 198 from y = 80 to y = 250, in the
 channel of the kernel block, and two M6 bars at y = 80 and y = 250 end at the
 four partition clock pins. The top's own flops and SRAMs hang on local trees
-below taps on these bars, delayed to match the partitions' sinks.
+below taps on these bars, delayed to match the partitions' sinks. Each clock
+gate stands at the centre of its registers and takes its clock ahead of its
+tap's delay chain, from the tap of the die's row where it stands. The output
+CORDIC's gate, whose 785 registers lie mostly below the kernel block, is
+moved onto the lower tap by the ECO stage (run record clock-1).
 
 The clock budgets at SS are given in the following table, beside the
-figures measured flat over both levels at SS and FF in run release-1
-(commit 34eace2).
+figures measured flat over both levels at SS and FF in run release-5
+(commit 13c5f78).
 
 ================================================  ================================  =============================  =============================
 Item                                              Planned (SS)                      Measured at SS                 Measured at FF
 ================================================  ================================  =============================  =============================
-Clock pin to a partition tap (H-tree)             about 170 ps                      253.7 to 254.4 ps              160.6 to 161.5 ps
-Partition tap to its sinks                        about 300 ps                      172.2 to 249.4 ps              101.9 to 154.6 ps
-Insertion delay to every flop and SRAM clock pin  at most 640 ps (470 ps planned)   425.9 to 514.3 ps              241.6 to 316.1 ps
-Skew over both levels                             at most 120 ps                    88.5 ps                        74.5 ps
-Spread of the four partition taps                 at most 15 ps                     0.8 ps                         0.9 ps
-Hold margin on port paths                         about 40 ps                       123.3 ps                       85.8 ps
+Clock pin to a partition tap (H-tree)             about 170 ps                      253.5 to 255.7 ps              160.0 to 162.0 ps
+Partition tap to its sinks                        about 300 ps                      172.3 to 249.4 ps              101.9 to 154.6 ps
+Insertion delay to every flop and SRAM clock pin  at most 640 ps (470 ps planned)   425.8 to 512.6 ps              247.8 to 316.6 ps
+Skew over both levels                             at most 120 ps                    86.9 ps                        68.8 ps
+Spread of the four partition taps                 at most 15 ps                     2.2 ps                         2.0 ps
+Hold margin on port paths                         about 40 ps                       121.0 ps                       84.1 ps
 SRAM clock pin ahead of its driving registers     about 40 ps                       partition -23.4 to 53.7 ps     partition -15.7 to 31.6 ps
-                                                                                    (mean 34.8), top 25.1 to 47.3  (mean 21.2), top 0.4 to 25.6
-                                                                                    (mean 35.2)                    (mean 11.8)
+                                                                                    (mean 34.8), top 27.8 to 47.2  (mean 21.2), top 4.5 to 27.4
+                                                                                    (mean 35.7)                    (mean 15.7)
 ================================================  ================================  =============================  =============================
 
 Port paths between the levels diverge below the bar ends. With about 300 ps of

@@ -59,6 +59,12 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | release-4  | hge_top 8dae8a8     | signoff  | +24.9     | 0        | +8.5   | 0         | 0    | 4,615        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| clock-1    | hge_top 13c5f78     | route    | +14.7     | 0        | +9.6   | 0         | 0    | 4,781        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-5  | hge_part 13c5f78    | signoff  | +19.7     | 0        | +16.3  | 0         | 0    | 8,493        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-5  | hge_top 13c5f78     | signoff  | +16.2     | 0        | +9.6   | 0         | 0    | 4,581        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -89,12 +95,17 @@ The records are:
   route ends with none.
 * `release-3 <release-3.rst>`_: make signoff on the cleared kernel channel,
   SIGNOFF PASS at both levels with two own steps failed (the skew over both
-  levels and the grid model's check), and their fixes. Its flow is the one
-  that landed, and its figures are those of ``signoff.csv``.
+  levels and the grid model's check), and their fixes.
 * `release-4 <release-4.rst>`_: the late clock gate hung on the H-tree bar,
   which met the skew and broke flat setup on the phase stream's outputs, and
   was reverted.
+* `clock-1 <clock-1.rst>`_: the output CORDIC's clock gate fed from the tap
+  of its own row by the ECO stage, and the kernel channel's global route,
+  which stands at its derated capacity.
+* `release-5 <release-5.rst>`_: make signoff on commit 13c5f78, SIGNOFF PASS
+  at both levels and every own step passed: the design's first signed-off
+  run of the landed flow.
 
 ``signoff.csv`` holds the main figures of each level's last whole run of the
 landed flow, as the sign-off command writes them with ``--record``; they are
-those of release-3.
+those of release-5.

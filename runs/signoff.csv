@@ -17,7 +17,7 @@ hge_top,bench_points_per_tile,270
 hge_top,bench_sink14_interval_cycles,9278
 hge_top,bench_slow_sink_interval_cycles,8205
 hge_top,bench_tile_interval_cycles,8205
-hge_top,cell_area_um2,4577.54
+hge_top,cell_area_um2,4580.72
 hge_top,core_area_um2,31652.3
 hge_top,die_area_um2,130348
 hge_top,excepted_endpoints,356
@@ -25,8 +25,8 @@ hge_top,exceptions,10
 hge_top,hold_slack_ns,0.009621
 hge_top,max_delays_ns,0.714
 hge_top,period_ns,0.714
-hge_top,power_mw,302.344
-hge_top,setup_slack_ns,0.017858
+hge_top,power_mw,302.327
+hge_top,setup_slack_ns,0.01625
 hge_top,synth_cells,24517
 hge_top,timed_endpoints,30506
-hge_top,wire_length_um,457473
+hge_top,wire_length_um,457320
