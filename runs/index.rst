@@ -103,8 +103,8 @@ The records are:
   of its own row by the ECO stage, and the kernel channel's global route,
   which stands at its derated capacity.
 * `release-5 <release-5.rst>`_: make signoff on commit 13c5f78, SIGNOFF PASS
-  at both levels and every own step passed: the design's first signed-off
-  run of the landed flow.
+  at both levels and every own step passed, the release runs and CI, the
+  figures of release 1.2.
 
 ``signoff.csv`` holds the main figures of each level's last whole run of the
 landed flow, as the sign-off command writes them with ``--record``; they are

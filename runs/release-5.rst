@@ -115,6 +115,32 @@ partition, 98 and 99 of the top), each listed in the design review.
 5 Release runs and CI
 =====================
 
+After the run, ``signoff run signoff/hge_top.toml --release`` on the same
+clone and build (its own ``--out``) took 55 min and gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2480 s
+   PASS  drc          3 of 3 items passed, 3152 s
+   PASS  faults       4 of 4 items passed, 171 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hge_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+and then ``signoff run signoff/hge_part.toml --release``, likewise, 23 min:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1183 s
+   PASS  faults       2 of 2 items passed, 11 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS hge_part: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Both release runs compare every recorded figure with the run's renewed
+``runs/signoff.csv`` (19 at the top, 16 at the partition) and allow nothing
+open. The clone's pending list still held the skew row, an own key that no
+check of the sign-off command reads; it is empty from commit 666d293 on.
+Commit 13c5f78 is therefore release 1.2.
+
 CI (``.ci/run`` with an empty ``HOME``) passed its 16 steps on commit
 13c5f78 in 1,894 s, alongside this run. A first local attempt, started with
 an emptied environment, failed its layout steps because ``FLOW_HOME`` was
