@@ -142,6 +142,7 @@ check of the sign-off command reads; it is empty from commit 666d293 on.
 Commit 13c5f78 is therefore release 1.2.
 
 CI (``.ci/run`` with an empty ``HOME``) passed its 16 steps on commit
-13c5f78 in 1,894 s, alongside this run. A first local attempt, started with
+13c5f78 in 1,894 s, alongside this run, and on commit cc09e7d, which
+declares the release, in 1,614 s. A first local attempt, started with
 an emptied environment, failed its layout steps because ``FLOW_HOME`` was
 unset; that is an error of the invocation, and the CI entry was not changed.
