@@ -50,7 +50,7 @@ step early-part   signoff_step signoff/hge_part.toml $OUT/early-part --early "$(
 step early-top    signoff_step signoff/hge_top.toml  $OUT/early-top  --early "$(make -s top-last-def)"
 step floorplan    make check-floorplan-part check-floorplan-top THREADS=$THREADS
 step scan         make scan-sim-part scan-sim-top THREADS=$THREADS
-step layout-reports python3 scripts/layout_reports.py build/hge_part/pnr build/hge_top/pnr signoff/pending
+step layout-reports python3 scripts/layout_reports.py build/hge_part/pnr build/hge_top/pnr tb/pending
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -109,7 +109,7 @@ step port-budgets make check-port-budgets THREADS="$THREADS"
 step views-timing make views-timing THREADS="$THREADS"
 step figures      make integration-figures FIGURES_COMMIT="$(git rev-parse --short HEAD)" \
                     FIGURES_RUN="$RUN_NAME"
-step layout-reports python3 scripts/layout_reports.py build/hge_part/pnr build/hge_top/pnr signoff/pending
+step layout-reports python3 scripts/layout_reports.py build/hge_part/pnr build/hge_top/pnr tb/pending
 
 # ----------------------------------------------------------------------------
 # Summary
