@@ -53,3 +53,21 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 714 -ignore_clock_latency -from [get_ports presetn]
 # presetn has no hold requirement at its synchronizer.
 set_false_path -hold -from [get_ports presetn]
+
+# ----------------------------------------------------------------------------
+# Kernel store writes
+# ----------------------------------------------------------------------------
+
+# A kernel word write merges the word into the row registers, and each macro
+# row's macros take the merged row only in the cycle after the write command
+# register is loaded. The word, its index and the row registers hold their
+# values from that load to the macro's write edge, so the write data has two
+# cycles. The kernel store write proof shows that they never change in the
+# cycle before a write.
+set_multicycle_path 2 -setup \
+  -from [get_cells {u_kernel.access_data* u_kernel.access_word* u_kernel.g_row*data*}] \
+  -to   [get_pins u_kernel.g_mem*u_mem/wd_in*]
+# The hold check stays on the launch edge.
+set_multicycle_path 1 -hold \
+  -from [get_cells {u_kernel.access_data* u_kernel.access_word* u_kernel.g_row*data*}] \
+  -to   [get_pins u_kernel.g_mem*u_mem/wd_in*]

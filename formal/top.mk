@@ -31,4 +31,45 @@ mutant-proofs-top:
 	done; \
 	exit $$status
 
-.PHONY: mutant-proofs-top
+
+# ----------------------------------------------------------------------------
+# Kernel store write data
+# ----------------------------------------------------------------------------
+
+# The write data of the kernel macros is constrained as a two-cycle path. The
+# proof shows that its sources never change in the cycle before a write, on
+# the RTL and, as a check of the proof itself, fails on a copy whose row
+# registers load in every cycle.
+KERNEL_WRITE_DIR ?= $(BUILD)/formal/kernel_write
+
+kernel-write-proof:
+	mkdir -p $(KERNEL_WRITE_DIR)
+	@timeout 1800 $(SBY) -f -d $(KERNEL_WRITE_DIR)/rtl formal/kernel_write/kernel_write.sby \
+	  > $(KERNEL_WRITE_DIR)/rtl.log 2>&1; \
+	result=$$(cut -d " " -f 1 $(KERNEL_WRITE_DIR)/rtl/status 2>/dev/null); \
+	if [ "$$result" = "PASS" ]; then \
+	  echo "PROOF PASS kernel_write"; \
+	else \
+	  echo "PROOF FAIL kernel_write ($${result:-no result}, see $(KERNEL_WRITE_DIR)/rtl.log)"; \
+	  exit 1; \
+	fi
+
+kernel-write-fault:
+	mkdir -p $(KERNEL_WRITE_DIR)/fault/rtl/top
+	sed 's/assign row_load\[h\]    = read_valid && /assign row_load[h]    = 1'"'"'b1 || /' \
+	  rtl/top/hge_kernel.sv > $(KERNEL_WRITE_DIR)/fault/rtl/top/hge_kernel.sv
+	@if cmp -s rtl/top/hge_kernel.sv $(KERNEL_WRITE_DIR)/fault/rtl/top/hge_kernel.sv; then \
+	  echo "FAULT NOT MADE kernel_write"; exit 1; fi
+	sed 's#^rtl/top/hge_kernel.sv#$(KERNEL_WRITE_DIR)/fault/rtl/top/hge_kernel.sv#' \
+	  formal/kernel_write/kernel_write.sby > $(KERNEL_WRITE_DIR)/fault/kernel_write.sby
+	@timeout 1800 $(SBY) -f -d $(KERNEL_WRITE_DIR)/fault/run $(KERNEL_WRITE_DIR)/fault/kernel_write.sby \
+	  > $(KERNEL_WRITE_DIR)/fault.log 2>&1; \
+	result=$$(cut -d " " -f 1 $(KERNEL_WRITE_DIR)/fault/run/status 2>/dev/null); \
+	if [ "$$result" = "FAIL" ]; then \
+	  echo "PROOF FAILS AS IT MUST kernel_write on row registers loaded in every cycle"; \
+	else \
+	  echo "PROOF FAULT MISSED kernel_write ($${result:-no result}, see $(KERNEL_WRITE_DIR)/fault.log)"; \
+	  exit 1; \
+	fi
+
+.PHONY: mutant-proofs-top kernel-write-proof kernel-write-fault

@@ -72,25 +72,27 @@ module hge_kernel (
   assign access_commit = access_state == A_MERGE && access_is_write && reset_ahead_n;
 
   // ---------------------------------------------------------------------------
-  // macro command register (cycle 0)
+  // macro command registers (cycle 0)
   // ---------------------------------------------------------------------------
 
   // The command for the next slot is chosen a cycle ahead, so every macro
-  // input but the write data comes straight from a register.
-  logic [1:0]   next_slot;
-  logic         serve;
-  logic         serve_pending;
-  logic [9:0]   serve_index;
-  logic [3:0]   mem_en;
-  logic         mem_we;
-  logic [7:0]   mem_addr;
-  logic         mem_read;
-  logic         mem_access;
-  logic [1:0]   mem_macro;
-  logic [1:0]   mem_part;
-  logic [255:0] mem_wdata;
-  logic [255:0] mem_rdata [4];
-  logic [255:0] row;
+  // input but the write data comes straight from a register. Macro m stands
+  // in column m[1] and macro row m[0], and each macro row has its own copy of
+  // the command, so that no command register drives across the kernel channel.
+  logic [1:0]            next_slot;
+  logic                  serve;
+  logic                  serve_pending;
+  logic [9:0]            serve_index;
+  logic [1:0][1:0]       mem_en;
+  logic [1:0]            mem_we;
+  logic [1:0][7:0]       mem_addr;
+  logic                  mem_read;
+  logic                  mem_access;
+  logic [1:0]            mem_macro;
+  logic [1:0]            mem_part;
+  logic [1:0][255:0]     mem_wdata;
+  logic [255:0]          mem_rdata [4];
+  logic [1:0][255:0]     row;
 
   assign next_slot     = slot + 2'd1;
   assign serve_pending = pending[next_slot];
@@ -117,71 +119,86 @@ module hge_kernel (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mem_en     <= '0;
-      mem_we     <= 1'b0;
-      mem_addr   <= '0;
       mem_read   <= 1'b0;
       mem_access <= 1'b0;
       mem_macro  <= '0;
       mem_part   <= '0;
     end else begin
-      mem_en     <= '0;
-      mem_we     <= 1'b0;
       mem_read   <= 1'b0;
       mem_access <= 1'b0;
       mem_part   <= next_slot;
       if (access_state == A_ISSUE) begin
-        mem_en[access_row[9:8]] <= 1'b1;
-        mem_addr                <= access_row[7:0];
-        mem_read                <= 1'b1;
-        mem_access              <= 1'b1;
-        mem_macro               <= access_row[9:8];
-      end else if (access_commit) begin
-        mem_en[access_row[9:8]] <= 1'b1;
-        mem_we                  <= 1'b1;
-        mem_addr                <= access_row[7:0];
-      end else if (serve) begin
-        mem_en[serve_index[9:8]] <= 1'b1;
-        mem_addr                 <= serve_index[7:0];
-        mem_read                 <= 1'b1;
-        mem_macro                <= serve_index[9:8];
+        mem_read   <= 1'b1;
+        mem_access <= 1'b1;
+        mem_macro  <= access_row[9:8];
+      end else if (!access_commit && serve) begin
+        mem_read  <= 1'b1;
+        mem_macro <= serve_index[9:8];
       end
     end
   end
 
-  always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      mem_wdata[32*w +: 32] = (access_word == w[2:0]) ? access_data : row[32*w +: 32];
+  for (genvar h = 0; h < 2; h++) begin : g_command
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mem_en[h]   <= '0;
+        mem_we[h]   <= 1'b0;
+        mem_addr[h] <= '0;
+      end else begin
+        mem_en[h] <= '0;
+        mem_we[h] <= 1'b0;
+        if (access_state == A_ISSUE) begin
+          mem_en[h][access_row[9]] <= access_row[8] == h[0];
+          mem_addr[h]              <= access_row[7:0];
+        end else if (access_commit) begin
+          mem_en[h][access_row[9]] <= access_row[8] == h[0];
+          mem_we[h]                <= 1'b1;
+          mem_addr[h]              <= access_row[7:0];
+        end else if (serve) begin
+          mem_en[h][serve_index[9]] <= serve_index[8] == h[0];
+          mem_addr[h]               <= serve_index[7:0];
+        end
+      end
+    end
+
+    // A word write is merged into the row in each macro row, so only the
+    // word and its index cross the kernel channel.
+    always_comb begin
+      for (int w = 0; w < 8; w++) begin
+        mem_wdata[h][32*w +: 32] = (access_word == w[2:0]) ? access_data : row[h][32*w +: 32];
+      end
     end
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_mem
     mem_kernel u_mem_kernel (
       .clk   (clk),
-      .en    (mem_en[m]),
-      .we    (mem_we),
-      .addr  (mem_addr),
-      .wdata (mem_wdata),
+      .en    (mem_en[m % 2][m / 2]),
+      .we    (mem_we[m % 2]),
+      .addr  (mem_addr[m % 2]),
+      .wdata (mem_wdata[m % 2]),
       .rdata (mem_rdata[m])
     );
   end
 
   // ---------------------------------------------------------------------------
-  // macro select and shared row register (cycle 1)
+  // column select and row register of each macro row (cycle 1)
   // ---------------------------------------------------------------------------
 
   localparam int SLICES = 8;
 
-  logic                   read_valid;
-  logic [SLICES-1:0][1:0] read_macro;
-  logic [1:0]             read_part;
-  logic                   read_access;
-  logic                   row_valid;
-  logic [1:0]             row_part;
-  logic                   row_access;
-  logic                   row_clk;
+  logic                            read_valid;
+  logic [1:0][SLICES-1:0][1:0]     read_macro;
+  logic [1:0]                      read_part;
+  logic                            read_access;
+  logic                            row_valid;
+  logic [1:0]                      row_part;
+  logic                            row_access;
+  logic [1:0][255:0]               column_data;
+  logic [1:0]                      row_load;
+  logic [1:0]                      row_clk;
 
-  // The macro select has a copy for each 32-bit slice of the row, because
+  // The macro select has a copy for each macro row and 32-bit slice, because
   // one register cannot drive the 1,024 select inputs within the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,7 +211,7 @@ module hge_kernel (
       row_access  <= 1'b0;
     end else begin
       read_valid  <= mem_read;
-      read_macro  <= {SLICES{mem_macro}};
+      read_macro  <= {(2 * SLICES){mem_macro}};
       read_part   <= mem_part;
       read_access <= mem_access;
       row_valid   <= read_valid;
@@ -203,21 +220,46 @@ module hge_kernel (
     end
   end
 
-  cg_icg u_row_gate (
-    .clk     (clk),
-    .en      (read_valid || !rst_n),
-    .test_en (scan_en),
-    .gclk    (row_clk)
-  );
+  // Each macro row selects the read column of its own two macros. Its row
+  // register takes that data when the read macro stands in its row, and the
+  // other row's selected data otherwise, which is the only read data that
+  // crosses the kernel channel. The lower row serves u_part0 and u_part1,
+  // the upper row u_part2 and u_part3, and both take every APB access.
+  for (genvar h = 0; h < 2; h++) begin : g_row
+    logic [255:0] column;
+    logic [255:0] data;
 
-  always_ff @(posedge row_clk) begin
-    if (!rst_n) begin
-      row <= '0;
-    end else begin
+    always_comb begin
       for (int s = 0; s < SLICES; s++) begin
-        row[32*s +: 32] <= mem_rdata[read_macro[s]][32*s +: 32];
+        column[32*s +: 32] = mem_rdata[2 * read_macro[h][s][1] + h][32*s +: 32];
       end
     end
+
+    assign column_data[h] = column;
+    assign row_load[h]    = read_valid && (read_part[1] == h[0] || read_access);
+
+    cg_icg u_row_gate (
+      .clk     (clk),
+      .en      (row_load[h] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (row_clk[h])
+    );
+
+    always_ff @(posedge row_clk[h]) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (read_macro[h][s][0] == h[0]) begin
+            data[32*s +: 32] <= column[32*s +: 32];
+          end else begin
+            data[32*s +: 32] <= column_data[1-h][32*s +: 32];
+          end
+        end
+      end
+    end
+
+    assign row[h] = data;
   end
 
   // ---------------------------------------------------------------------------
@@ -243,7 +285,7 @@ module hge_kernel (
       if (!rst_n) begin
         port_row <= '0;
       end else begin
-        port_row <= row;
+        port_row <= row[p / 2];
       end
     end
 
@@ -300,7 +342,7 @@ module hge_kernel (
         A_MERGE: begin
           if (!access_is_write) begin
             access_done  <= 1'b1;
-            access_rdata <= row[32*access_word +: 32];
+            access_rdata <= row[0][32*access_word +: 32];
             access_state <= A_IDLE;
           end else if (access_commit) begin
             access_state <= A_COMMIT;

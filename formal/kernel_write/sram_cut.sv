@@ -1,0 +1,16 @@
+// ----------------------------------------------------------------------------
+// sram_cut.sv: kernel macro with free read data for proofs
+// ----------------------------------------------------------------------------
+
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  // rd_out stays undriven here and the proof script makes it free in every step
+
+endmodule
