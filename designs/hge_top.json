@@ -7,6 +7,7 @@
     "rtl/lib/mem_src_fifo.sv",
     "rtl/lib/mem_tf.sv",
     "rtl/lib/mem_tile_bank.sv",
+    "rtl/lib/rst_bypass.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/part/hge_part.sv",
     "rtl/part/part_bank.sv",

@@ -81,13 +81,15 @@ scan-sim-top: $(CELL_MODELS)
 
 # A file of the same name in XCHECK_PATCHED stands in for the RTL file.
 XCHECK_PATCHED ?=
-XCHECK_SOURCES := $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# The reset bypass came after the file list and holds kit cells, whose models
+# are made from the Liberty views.
+XCHECK_SOURCES := $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/lib/rst_bypass.sv
 XCHECK_RTL = $(foreach file,$(XCHECK_SOURCES), \
                $(or $(if $(XCHECK_PATCHED),$(wildcard $(XCHECK_PATCHED)/$(notdir $(file)))),$(file)))
 
-xcheck:
+xcheck: $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)
-	$(call run_bench,tb/xcheck_top.f,$(strip $(XCHECK_RTL)),xcheck_top,$(CHECKS_DIR)/xcheck.log)
+	$(call run_bench,tb/xcheck_top.f,$(strip $(XCHECK_RTL)) $(CELL_MODELS),xcheck_top,$(CHECKS_DIR)/xcheck.log)
 
 .PHONY: check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top xcheck
 

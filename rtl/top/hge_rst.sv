@@ -72,11 +72,40 @@ module hge_rst (
     end
   end
 
+  // test-mode bypass
+
   // Port flops and commit gates take the synchronizer output, two cycles ahead of the core.
-  assign clk_port_rst_n  = test_mode ? rst_n : clk_sync_rst_n;
-  assign clk_core_rst_n  = test_mode ? {7{rst_n}} : clk_core_stage_rst_n;
-  assign clk_cross_rst_n = test_mode ? rst_n : cross_stage_rst_n;
-  assign part_rst_n      = test_mode ? {4{rst_n}} : part_stage_rst_n;
+  rst_bypass u_port_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_n),
+    .sync_rst_n (clk_sync_rst_n),
+    .rst_n      (clk_port_rst_n)
+  );
+
+  for (genvar region = 0; region < 7; region++) begin : g_core_bypass
+    rst_bypass u_bypass (
+      .test_mode  (test_mode),
+      .pin_rst_n  (rst_n),
+      .sync_rst_n (clk_core_stage_rst_n[region]),
+      .rst_n      (clk_core_rst_n[region])
+    );
+  end
+
+  rst_bypass u_cross_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_n),
+    .sync_rst_n (cross_stage_rst_n),
+    .rst_n      (clk_cross_rst_n)
+  );
+
+  for (genvar part = 0; part < 4; part++) begin : g_part_bypass
+    rst_bypass u_bypass (
+      .test_mode  (test_mode),
+      .pin_rst_n  (rst_n),
+      .sync_rst_n (part_stage_rst_n[part]),
+      .rst_n      (part_rst_n[part])
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // pclk domain
@@ -102,6 +131,11 @@ module hge_rst (
     end
   end
 
-  assign pclk_core_rst_n = test_mode ? presetn : pclk_stage_rst_n;
+  rst_bypass u_pclk_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (presetn),
+    .sync_rst_n (pclk_stage_rst_n),
+    .rst_n      (pclk_core_rst_n)
+  );
 
 endmodule
