@@ -71,6 +71,20 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
+# Power intent checks
+# ----------------------------------------------------------------------------
+
+# The checks of when a tile-buffer bank reads its macro and when a partition's
+# pass clock runs are bound into the partition's bank and pass units. A bench
+# may not reach inside the design, so they run as a second bench of the same
+# top, on the sustained workload, and count for coverage and mutants. The
+# sign-off command leaves a second bench out of a release run.
+[[extra_bench]]
+top      = "tb_part"
+files    = ["model/hge_model_pkg.sv", "tb/tb_part.sv", "tb/power_checks.sv"]
+plusargs = ["+test=workload +seed=1 +verilator+rand+reset+2"]
+
+# ----------------------------------------------------------------------------
 # Own checks seen to fail
 # ----------------------------------------------------------------------------
 

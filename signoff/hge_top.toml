@@ -164,6 +164,20 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Power intent checks
+# ----------------------------------------------------------------------------
+
+# The checks of when a tile-buffer bank reads its macro and when a partition's
+# pass clock runs are bound into the partition's bank and pass units. A bench
+# may not reach inside the design, so they run as a second bench of the same
+# top, on the sustained workload, and count for coverage and mutants. The
+# sign-off command leaves a second bench out of a release run.
+[[extra_bench]]
+top      = "tb_top"
+files    = ["model/hge_model_pkg.sv", "tb/tb_top.sv", "tb/power_checks.sv"]
+plusargs = ["+test=workload +seed=1 +verilator+rand+reset+2"]
+
+# ----------------------------------------------------------------------------
 # Own checks seen to fail
 # ----------------------------------------------------------------------------
 
