@@ -22,7 +22,7 @@ define top_stage
 	  || (tail -20 $(TOP_DIR)/$(1).log; false)
 endef
 
-$(TOP_DIR)/1_floorplan.odb: $(call sig,flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) constraints/hge_top_common.sdc) $(TOP_NETLIST) $(PART_VIEWS)
+$(TOP_DIR)/1_floorplan.odb: $(call sig,flow/top/floorplan.tcl flow/top/channel.tcl $(TOP_COMMON) $(TOP_SDC) constraints/hge_top_common.sdc) $(TOP_NETLIST) $(PART_VIEWS)
 	$(call top_stage,floorplan)
 
 $(TOP_DIR)/2_scan.odb: $(call sig,flow/top/scan.tcl flow/scan.tcl) $(TOP_DIR)/1_floorplan.odb
@@ -50,7 +50,7 @@ $(TOP_DIR)/5_cts.odb $(TOP_DIR)/5_cts.def &: $(call sig,flow/top/cts.tcl flow/to
                                             $(TOP_DIR)/5_1_htree.odb
 	$(call top_stage,cts)
 
-$(TOP_DIR)/6_1_grt.odb: $(call sig,flow/top/grt.tcl flow/top/route_capacity.tcl flow/top/corners.tcl flow/top/clock_procs.tcl) \
+$(TOP_DIR)/6_1_grt.odb: $(call sig,flow/top/grt.tcl flow/top/route_capacity.tcl flow/top/channel.tcl flow/top/corners.tcl flow/top/clock_procs.tcl) \
                         $(TOP_DIR)/5_cts.odb
 	$(call top_stage,grt)
 
@@ -58,10 +58,10 @@ $(TOP_DIR)/6_2_shift.odb: $(call sig,flow/top/shift_hold.tcl flow/top/route_capa
                           $(TOP_DIR)/6_1_grt.odb
 	$(call top_stage,shift_hold)
 
-$(TOP_DIR)/6_route.odb: $(call sig,flow/top/route.tcl flow/top/route_capacity.tcl) $(TOP_DIR)/6_2_shift.odb
+$(TOP_DIR)/6_route.odb: $(call sig,flow/top/route.tcl flow/top/route_capacity.tcl flow/top/channel.tcl) $(TOP_DIR)/6_2_shift.odb
 	$(call top_stage,route)
 
-$(TOP_DIR)/6_3_eco.odb: $(call sig,flow/top/eco.tcl flow/top/route_capacity.tcl) $(TOP_DIR)/6_route.odb
+$(TOP_DIR)/6_3_eco.odb: $(call sig,flow/top/eco.tcl flow/top/route_capacity.tcl flow/top/channel.tcl) $(TOP_DIR)/6_route.odb
 	$(call top_stage,eco)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: $(call sig,flow/top/final.tcl) \

@@ -6,6 +6,7 @@ source flow/top/settings.tcl
 source flow/top/corners.tcl
 source flow/procs.tcl
 source flow/top/clock_procs.tcl
+source flow/top/channel.tcl
 set_thread_count $thread_count
 
 read_db $result_dir/6_route.odb
@@ -37,7 +38,7 @@ proc check_route_overflow {} {
   }
 }
 
-file delete -force $report_dir/6_3_eco_congestion.rpt
+file delete -force $report_dir/6_3_eco_congestion.rpt {*}[glob -nocomplain $report_dir/6_3_eco_channel_*.rpt]
 
 # ----------------------------------------------------------------------------
 # Clock gate feeds
@@ -104,15 +105,22 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
 check_route_overflow
+report_kernel_channel $report_dir/6_3_eco_channel_gates.rpt $channel_use_limit
 if {[llength $changed_taps]} {
   detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
 }
 
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find when they are read. Each round reads them again
+# on its extracted wires, as sign-off does: chosen on the placement's
+# estimates, that register stood 100 ps late once extracted, and the rounds
+# met two input paths that the final report missed by 13 ps.
 # Each repair reroutes the nets that it changed, and the rerouted wires can
 # come out longer than their estimate, so a round extracts afresh, repairs
 # what is left and routes the changed nets again. The rounds stop once hold
@@ -134,6 +142,8 @@ set out [open $report_dir/6_3_eco.rpt w]
 puts $out "round  setup (ps)  hold (ps)  slew and cap pins"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
   partition_timing
   lassign [worst_slacks] setup hold electrical
   puts $out [format "%5d  %10.1f  %9.1f  %17d" $round $setup $hold $electrical]
@@ -154,6 +164,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
   check_route_overflow
+  report_kernel_channel $report_dir/6_3_eco_channel_round$round.rpt $channel_use_limit
   detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
 }

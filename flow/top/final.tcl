@@ -40,6 +40,8 @@ write_verilog $result_dir/6_final.v
 
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
 write_spef $result_dir/6_final.spef
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 partition_timing
 report_stage_timing $report_dir/6_final_timing.rpt model_partitions
 

@@ -6,6 +6,7 @@ source flow/top/settings.tcl
 source flow/top/corners.tcl
 source flow/procs.tcl
 source flow/top/clock_procs.tcl
+source flow/top/channel.tcl
 set_thread_count $thread_count
 
 read_db $result_dir/5_cts.odb
@@ -60,6 +61,7 @@ set out [open $report_dir/6_1_grt_timing.rpt a]
 puts $out [format "hold repair area at this stage %.1f um2" $hold_area]
 close $out
 report_outline $report_dir/6_1_grt_outline.rpt
+report_kernel_channel $report_dir/6_1_grt_channel.rpt $channel_use_limit
 
 # ----------------------------------------------------------------------------
 # Results

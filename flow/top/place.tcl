@@ -54,6 +54,40 @@ foreach box $kernel_boxes {
 [odb::dbBlockage_create $block $west $gap_low $east $gap_high] setSoft
 
 # ----------------------------------------------------------------------------
+# Source FIFO regions
+# ----------------------------------------------------------------------------
+
+# Each FIFO's logic stays beside its macro, between the macro and its
+# partition and a strip on the macro's pin side. Left free, the placer drew
+# half of an upper FIFO's staging registers 100 um down towards the source
+# distributor, and its macro's clock then hung on a lower tap. A region is
+# closed to every other cell, so it is kept this small.
+foreach macro [instances_of_master $fifo_master] {
+  set box [$macro getBBox]
+  set prefix [lindex [split [$macro getName] .] 0]
+  set strip [expr {round($fifo_logic_strip * [$block getDbUnitsPerMicron])}]
+  set gap   [expr {round($fifo_edge_gap * [$block getDbUnitsPerMicron])}]
+  if {[$macro getOrient] eq "MY"} {
+    set x1 [expr {[$box xMin] - $gap}]
+    set x2 [expr {[$box xMax] + $strip}]
+  } else {
+    set x1 [expr {[$box xMin] - $strip}]
+    set x2 [expr {[$box xMax] + $gap}]
+  }
+  set region [odb::dbRegion_create $block ${prefix}_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 [$box yMin] $x2 [$box yMax]
+  set group [odb::dbGroup_create $region ${prefix}_group]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || ![string match "${prefix}.*" [$inst getName]]} continue
+    $group addInst $inst
+    incr members
+  }
+  puts [format "place: region of %s holds %d cells" $prefix $members]
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

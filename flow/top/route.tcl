@@ -6,6 +6,7 @@ source flow/top/settings.tcl
 source flow/top/corners.tcl
 source flow/procs.tcl
 source flow/top/clock_procs.tcl
+source flow/top/channel.tcl
 set_thread_count $thread_count
 
 read_db $result_dir/6_2_shift.odb
@@ -44,6 +45,7 @@ if {$overflow_edges > 0} {
 set out [open $congestion_report w]
 puts $out "0 gcell edges over derated capacity"
 close $out
+report_kernel_channel $report_dir/6_route_channel.rpt $channel_use_limit
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -29,7 +29,7 @@ set thread_count       [setting_from_env THREADS 4]
 
 # The die is two partitions wide plus the spine and two high plus the plain
 # channel. The partition size comes from its LEF.
-set spine_width        96.0
+set spine_width        90.0
 set plain_channel      10.0
 set site_name          asap7sc7p5t
 set site_width         0.054
@@ -41,9 +41,17 @@ set partition_orients  {MY R0}
 
 # Kernel store: 2 x 2 at the die centre, pins facing the channel between columns
 set kernel_master      fakeram7_256x256
-set kernel_channel     19.5
+set kernel_channel     13.5
 set kernel_stack_gap   10.0
 set kernel_orients     {MY R0}
+
+# Share of the M5 and M7 tracks in the kernel channel kept free for
+# metal-only changes, about a seventh of the channel's derated vertical
+# tracks. M3 stays whole for the pins of the cells in the channel: with a
+# seventh of M3 held too, the router left a horizontal edge over capacity
+# in the channel when a clock gate moved at the clock tree stage.
+set channel_reserve        0.25
+set channel_reserve_layers {M5 M7}
 
 # Each kernel macro's 530 pins leave its channel edge on M4 at 0.14 um pitch
 # and turn within the first gcells. Rows stop this far beyond the halo on
@@ -55,6 +63,8 @@ set fifo_master        fakeram_256x64
 set fifo_edge_gap      8.0
 set fifo_die_margin    20.0
 set fifo_orients       {MY R0}
+# Width of the FIFO logic's region on the macro's pin side
+set fifo_logic_strip   8.0
 
 # Layer of the macro pins, whose tracks the macro origins follow
 set macro_pin_layer    M4
@@ -221,6 +231,12 @@ set route_adjustment_low 0.25
 set route_adjustment_up  0.10
 set route_bottom_layer   M2
 set route_top_layer      M7
+
+# Every global route of the stages below must leave the kernel channel's
+# busiest row at or below this share of its derated vertical tracks, so that
+# a metal-only change through the channel can still route.
+set channel_use_limit    0.85
+
 set extraction_rules     rcx_patterns.rules
 
 # Fill of every threshold flavour, decaps first
