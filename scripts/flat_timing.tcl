@@ -10,6 +10,37 @@ if {$clock_mode eq "propagated" && [llength $untreed]} {
   measure_error "no clock tree in [join $untreed {, }]; time it with CLOCKS=ideal"
 }
 
+# ----------------------------------------------------------------------------
+# Scan data checks
+# ----------------------------------------------------------------------------
+
+# The ASAP7 scan flops carry an unconditioned setup and hold check on SI next
+# to the checks conditioned on SE, and case analysis disables only the
+# conditioned ones. SI is not selected where SE is held at 0, so the CLK to
+# SI checks of those flops are disabled. Nothing that arrives at SI is
+# captured then, and D and the flop's output keep every check.
+set scan_cells      [measure_setting SCAN_CELLS SDF*]
+set scan_flops      0
+set scan_unselected {}
+set scan_unset      {}
+foreach cell [all_registers -cells] {
+  if {![string match $scan_cells [get_property $cell ref_name]]} continue
+  incr scan_flops
+  set enable [get_pins -quiet [get_full_name $cell]/SE]
+  set value  [expr {$enable eq "" ? "none" : [lindex [string trim [captured report_constant $enable]] end]}]
+  switch -- $value {
+    0       { lappend scan_unselected $cell }
+    1       {}
+    default { lappend scan_unset "[get_full_name $cell] (SE $value)" }
+  }
+}
+if {[llength $scan_unselected]} {
+  set_disable_timing -from CLK -to SI $scan_unselected
+}
+set scan_summary [format "FLAT SCAN corner %s: %d scan flops, SI checks disabled on %d with SE at 0, %d with SE open" \
+  $corner $scan_flops [llength $scan_unselected] [llength $scan_unset]]
+puts $scan_summary
+
 set report_file [measure_setting REPORT build/measure/flat_timing_$corner.rpt]
 set path_count  [measure_setting PATH_COUNT 20]
 set digits      2
@@ -65,6 +96,7 @@ puts $report "Flat timing of $top_design, corner $corner, clocks $clock_mode"
 puts $report "netlists   $top_netlist $part_netlist"
 puts $report "parasitics $top_spef $part_spef"
 puts $report "constraints $sdc_file"
+puts $report $scan_summary
 puts $report ""
 puts $report $summary
 
@@ -157,7 +189,8 @@ puts $report $boundary
 
 set paths_file  [measure_setting PATHS_REPORT build/measure/flat_paths_$corner.rpt]
 set reset_ports [get_ports [measure_setting RESET_PORTS {rst_n presetn}]]
-set classes     {inside_part top_to_part part_to_top inside_top crossing}
+set classes     {inside_part top_to_part part_to_top inside_top port_to_part part_to_port port_to_top top_to_port
+                 port_to_port crossing}
 
 # Ports and registers by level
 set clock_ports {}
@@ -271,9 +304,7 @@ proc worst_of {candidates} {
 }
 
 proc class_path {class delay} {
-  global partitions part_registers all_part_registers top_registers data_inputs reset_ports
-  set top_starts [concat $top_registers $data_inputs]
-  set top_ends   [concat $top_registers [all_outputs]]
+  global partitions part_registers all_part_registers top_registers data_inputs
   switch $class {
     inside_part {
       worst_of [lmap partition $partitions {
@@ -282,13 +313,28 @@ proc class_path {class delay} {
       }]
     }
     top_to_part {
-      worst_path [list -from $top_starts -to $all_part_registers] $delay same_clock
+      worst_path [list -from $top_registers -to $all_part_registers] $delay same_clock
     }
     part_to_top {
-      worst_path [list -from $all_part_registers -to $top_ends] $delay same_clock
+      worst_path [list -from $all_part_registers -to $top_registers] $delay same_clock
     }
     inside_top {
-      worst_path [list -from $top_starts -to $top_ends] $delay same_clock_in_top
+      worst_path [list -from $top_registers -to $top_registers] $delay same_clock_in_top
+    }
+    port_to_part {
+      worst_path [list -from $data_inputs -to $all_part_registers] $delay same_clock
+    }
+    part_to_port {
+      worst_path [list -from $all_part_registers -to [all_outputs]] $delay same_clock
+    }
+    port_to_top {
+      worst_path [list -from $data_inputs -to $top_registers] $delay same_clock_in_top
+    }
+    top_to_port {
+      worst_path [list -from $top_registers -to [all_outputs]] $delay same_clock_in_top
+    }
+    port_to_port {
+      worst_path [list -from $data_inputs -to [all_outputs]] $delay same_clock
     }
     crossing {
       worst_of [lmap {kind options} [crossing_kinds] {
@@ -311,6 +357,21 @@ proc path_constraint {text} {
   return $found
 }
 
+# Classes that may have no path, with the reason the report gives
+set empty_reasons [dict create "crossing hold" "no path is checked. Every crossing and both reset inputs\
+  carry set_false_path -hold, and their setup side is bounded by set_max_delay -ignore_clock_latency\
+  (the crossing setup line above), ahead of a two-flop synchronizer or of data held stable while its\
+  request crosses."]
+foreach check {setup hold} {
+  dict set empty_reasons "port_to_port $check" "no path. No input port reaches an output port without\
+    a register between them."
+  if {[llength $scan_unselected]} {
+    dict set empty_reasons "port_to_part $check" "no path. The partitions' functional inputs are\
+      registered at the top level and the resets are crossings. The scan inputs reach only SI pins,\
+      whose checks are disabled while the mode holds SE at 0."
+  }
+}
+
 # Worst path of each class
 set class_lines {}
 set class_reports {}
@@ -319,12 +380,9 @@ foreach class $classes {
   foreach delay {max min} check {setup hold} {
     set path [class_path $class $delay]
     if {![llength $path]} {
-      lappend class_lines [format "PATHCLASS %-11s %-4s %-5s %s %s %s" $class $corner $check none none none]
-      if {$class eq "crossing" && $check eq "hold"} {
-        lappend class_reports "crossing $check: no path is checked. Every crossing and both reset inputs carry\
-          set_false_path -hold, and their setup side is bounded by set_max_delay -ignore_clock_latency\
-          (the crossing setup line above), ahead of a two-flop synchronizer or of data held stable while\
-          its request crosses."
+      lappend class_lines [format "PATHCLASS %-12s %-4s %-5s %s %s %s" $class $corner $check none none none]
+      if {[dict exists $empty_reasons "$class $check"]} {
+        lappend class_reports "$class $check: [dict get $empty_reasons "$class $check"]"
       } else {
         lappend missing_classes "$class $check"
         lappend class_reports "$class $check: no path found"
@@ -332,7 +390,7 @@ foreach class $classes {
       continue
     }
     lassign $path slack start end start_pin end_pin
-    lappend class_lines [format "PATHCLASS %-11s %-4s %-5s %.1f %s %s" $class $corner $check $slack $start $end]
+    lappend class_lines [format "PATHCLASS %-12s %-4s %-5s %.1f %s %s" $class $corner $check $slack $start $end]
     set from [expr {[get_property $start_pin is_port] ? $start_pin : [get_property $start_pin instance]}]
     set text [captured report_checks -from $from -to $end_pin -path_delay $delay -format full_clock \
       -digits 1]
@@ -399,6 +457,7 @@ puts $paths "Flat timing of $top_design by path class, corner $corner, clocks $c
 puts $paths "netlists   $top_netlist $part_netlist"
 puts $paths "parasitics $top_spef $part_spef"
 puts $paths "constraints $sdc_file"
+puts $paths $scan_summary
 foreach text $class_reports {
   puts $paths ""
   puts $paths [string trimright $text]
@@ -413,7 +472,19 @@ puts "path classes in $paths_file"
 foreach missing $missing_classes {
   puts "FLAT PATHS FAIL corner $corner: $missing"
 }
-set failed [expr {$setup_wns < 0 || $hold_wns < 0 || [llength $missing_classes] > 0}]
+
+# The mode must decide the SE pin of every scan flop, and a run that finds
+# no scan flop has checked nothing.
+set scan_failed [expr {$scan_flops == 0 || [llength $scan_unset] > 0}]
+if {$scan_flops == 0} {
+  puts "FLAT SCAN FAIL corner $corner: no register matches the scan cells $scan_cells"
+}
+if {[llength $scan_unset]} {
+  puts "FLAT SCAN FAIL corner $corner: [llength $scan_unset] scan flops have SE at no constant,\
+    first [lrange $scan_unset 0 2]"
+}
+
+set failed [expr {$setup_wns < 0 || $hold_wns < 0 || [llength $missing_classes] > 0 || $scan_failed}]
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
 set line [format "FLAT TIMING %s corner %s clocks %s: setup WNS %.2f ps, hold WNS %.2f ps" $verdict \
   $corner $clock_mode $setup_wns $hold_wns]

@@ -14,10 +14,18 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from port_budgets import read_table  # noqa: E402
 
-CLASSES = ("inside_part", "top_to_part", "part_to_top", "inside_top", "crossing")
+CLASSES = ("inside_part", "top_to_part", "part_to_top", "inside_top",
+           "port_to_part", "part_to_port", "port_to_top", "top_to_port", "port_to_port", "crossing")
 
-# The crossings between clk and pclk carry no hold check in the constraints.
-SETUP_ONLY = ("crossing",)
+# Checks that may find no path, with the text of their table cell. The
+# crossings carry no hold check in the constraints. In functional mode no
+# input port reaches a partition register, since the scan inputs end at SI
+# pins whose checks are off, and no input port reaches an output port.
+EMPTY_CELLS = {
+    ("crossing", "hold"): "no check",
+    ("port_to_part", "setup"): "no path", ("port_to_part", "hold"): "no path",
+    ("port_to_port", "setup"): "no path", ("port_to_port", "hold"): "no path",
+}
 
 # The flat-timing report groups the partition ports by bus; each datasheet
 # group reads the figures of its bus. Reset and scan have no bus of their own:
@@ -33,8 +41,13 @@ CLASS_NAMES = {
     "inside_part": "Inside a partition",
     "top_to_part": "Top register to partition register",
     "part_to_top": "Partition register to top register",
-    "inside_top": "Inside the top level",
-    "crossing": "Between ``clk`` and ``pclk``",
+    "inside_top": "Top register to top register",
+    "port_to_part": "Input port to partition register",
+    "part_to_port": "Partition register to output port",
+    "port_to_top": "Input port to top register",
+    "top_to_port": "Top register to output port",
+    "port_to_port": "Input port to output port",
+    "crossing": "Clock crossings and reset inputs",
 }
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
 CORNERS = {"slow": "SS", "fast": "FF"}
@@ -86,9 +99,11 @@ def figure(report, name, path):
 
 
 def read_paths(path, corner):
-    """{(class, check): (slack, start, end)} and {(group, check): slack}, the worst of each."""
+    """{(class, check): (slack, start, end)} and {(group, check): slack}, the worst of each, and the
+    (class, check) pairs that the report gives as without a path."""
     classes = {}
     ports = {}
+    empty = set()
     for line_number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
         where = f"{path}:{line_number}"
@@ -99,10 +114,10 @@ def read_paths(path, corner):
             _, name, line_corner, check, slack, start, end = words
             need(name in CLASSES, f"{where}: unknown path class {name}")
             if slack == "none":
-                # A class without paths of this check, such as crossings under a
-                # hold false path, gives no slack; only those classes may do so.
-                need(name in SETUP_ONLY and check == "hold" and start == end == "none",
+                need((name, check) in EMPTY_CELLS and start == end == "none",
                      f"{where}: no {check} path of class {name}")
+                need(line_corner == corner, f"{where}: corner {line_corner} in the {corner} report")
+                empty.add((name, check))
                 continue
             key, store, value = (name, check), classes, (number(slack, where), start, end)
         else:
@@ -115,7 +130,7 @@ def read_paths(path, corner):
         slack_of = (lambda item: item[0]) if store is classes else (lambda item: item)
         if old is None or slack_of(value) < slack_of(old):
             store[key] = value
-    return classes, ports
+    return classes, ports, empty
 
 
 def read_htree(path, corner):
@@ -386,15 +401,20 @@ def collect(args):
     # Path classes
     class_rows = []
     missing = []
+    empty = set()
     for name in CLASSES:
-        setup = paths["slow"][0].get((name, "setup"))
-        hold = paths["fast"][0].get((name, "hold"))
-        if setup is None:
-            missing.append(f"PATHCLASS {name} slow setup")
-        if hold is None and name not in SETUP_ONLY:
-            missing.append(f"PATHCLASS {name} fast hold")
-        if setup and (hold or name in SETUP_ONLY):
-            class_rows.append((CLASS_NAMES[name], ps(setup[0]), ps(hold[0]) if hold else "no check"))
+        cells = []
+        for corner, check in (("slow", "setup"), ("fast", "hold")):
+            path = paths[corner][0].get((name, check))
+            if path is not None:
+                cells.append(ps(path[0]))
+            elif (name, check) in paths[corner][2]:
+                cells.append(EMPTY_CELLS[(name, check)])
+                empty.add(name)
+            else:
+                missing.append(f"PATHCLASS {name} {corner} {check}")
+        if len(cells) == 2:
+            class_rows.append((CLASS_NAMES[name], *cells))
     for group in groups:
         if group not in REPORT_GROUP:
             continue
@@ -406,9 +426,17 @@ def collect(args):
         need(not unknown, f"flat_paths_{corner}.rpt names port groups that the datasheet lacks: {unknown}")
     need(not missing, "the flat path reports lack " + ", ".join(missing))
 
-    lines += ["Flat timing of both levels gives the worst slack of each class of path in the",
-              "following table, setup at SS and hold at FF.", ""]
+    lines += ["Flat timing of both levels in functional mode gives the worst slack of each class",
+              "of path in the following table, setup at SS and hold at FF. Paths between registers",
+              "come first, then those that begin or end at a port of the top level.", ""]
     lines += table(("Paths", "Setup SS (ps)", "Hold FF (ps)"), class_rows)
+    if "port_to_part" in empty:
+        lines += ["No input port reaches a partition register in functional mode. The partitions'",
+                  "functional inputs are registered at the top level and the resets are crossings.",
+                  "The scan inputs end at SI pins, whose checks the flat timing disables while",
+                  "``scan_en`` holds SE at 0, because SI is then not selected.", ""]
+    if "port_to_port" in empty:
+        lines += ["No input port reaches an output port without a register between them.", ""]
     lines += ["The worst path of each class is the following.", ""]
     worst_rows = []
     for name in CLASSES:

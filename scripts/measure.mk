@@ -111,8 +111,8 @@ define flat_session
 endef
 
 # Each corner also writes the worst path of every path class and partition
-# port group. The five classes times setup and hold make ten lines.
-PATH_CLASS_LINES ?= 10
+# port group. The ten classes times setup and hold make twenty lines.
+PATH_CLASS_LINES ?= 20
 
 flat-timing: measure-parasitics
 	@test -n "$(PART_STAGE)" -a -n "$(TOP_STAGE)" || { echo "MEASURE ERROR: a level has no database"; exit 2; }
