@@ -35,6 +35,7 @@ include scripts/handoff.mk
 include scripts/integration.mk
 include formal/part.mk
 include formal/top.mk
+include formal/kernel.mk
 
 # ----------------------------------------------------------------------------
 # Function
