@@ -153,10 +153,41 @@ proc snake_order {flops column_width direction} {
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# With by_clock set, each half stripe runs through the flops of one clock
+# net (a clock gate's output or the root) after another, groups ordered by
+# their mean x, so that a chain hops between gated trees only at group ends.
+# Snaked by place alone, the top's chains alternated between the kernel's
+# gated row and port registers and the output CORDIC's, and each hop took
+# hold buffers in shift mode.
+proc snake_groups {flops column_width direction by_clock} {
+  if {!$by_clock} {
+    return [snake_order $flops $column_width $direction]
+  }
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[pin_net $inst CLK] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [lindex [flop_position $inst] 0]}]
+    }
+    set mean [expr {$sum / [llength $members]}]
+    if {$direction eq "west"} { set mean [expr {-$mean}] }
+    lappend keyed [list $mean $name $members]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    lappend ordered {*}[snake_order [lindex $entry 2] $column_width $direction]
+  }
+  return $ordered
+}
+
 # Flops of one domain split into horizontal stripes of equal count, one a
 # chain. Each chain runs east through the lower half of its stripe and back
 # west through the upper half, so both ends lie near the west pin edge.
-proc order_chains {flops chain_count column_width} {
+proc order_chains {flops chain_count column_width {by_clock 0}} {
   set by_y [lmap entry [lsort -real -index 0 [lmap inst $flops {
     list [lindex [flop_position $inst] 1] $inst
   }]] { lindex $entry 1 }]
@@ -168,8 +199,8 @@ proc order_chains {flops chain_count column_width} {
     set stripe [lrange $by_y $first $last]
     set half   [expr {[llength $stripe] / 2}]
     lappend chains [concat \
-      [snake_order [lrange $stripe 0 [expr {$half - 1}]] $column_width east] \
-      [snake_order [lrange $stripe $half end] $column_width west]]
+      [snake_groups [lrange $stripe 0 [expr {$half - 1}]] $column_width east $by_clock] \
+      [snake_groups [lrange $stripe $half end] $column_width west $by_clock]]
   }
   return $chains
 }
@@ -214,7 +245,7 @@ proc stitch_chain {chain number in_port out_port} {
   connect_pin $buffer Y $port
 }
 
-proc stitch_scan_chains {chains_by_domain in_port out_port column_width sync_pattern report} {
+proc stitch_scan_chains {chains_by_domain in_port out_port column_width sync_pattern report {by_clock 0}} {
   set domains {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -231,7 +262,7 @@ proc stitch_scan_chains {chains_by_domain in_port out_port column_width sync_pat
     if {![dict exists $domains $domain]} {
       error "scan: no flops on clock $domain"
     }
-    set chains [order_chains [dict get $domains $domain] [llength $numbers] $column_width]
+    set chains [order_chains [dict get $domains $domain] [llength $numbers] $column_width $by_clock]
     foreach number $numbers chain $chains {
       set chain [keep_off_chain_end $chain $sync_pattern]
       stitch_chain $chain $number $in_port $out_port

@@ -31,7 +31,7 @@ $(TOP_DIR)/2_scan.odb: $(call sig,flow/top/scan.tcl flow/scan.tcl) $(TOP_DIR)/1_
 $(TOP_DIR)/3_pdn.odb: $(call sig,flow/top/pdn.tcl) $(TOP_DIR)/2_scan.odb
 	$(call top_stage,pdn)
 
-$(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def &: $(call sig,flow/top/place.tcl) $(TOP_DIR)/3_pdn.odb
+$(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def &: $(call sig,flow/top/place.tcl flow/top/channel.tcl) $(TOP_DIR)/3_pdn.odb
 	$(call top_stage,place)
 
 $(TOP_DIR)/4_place.png: $(call sig,flow/image.tcl) $(TOP_DIR)/4_place.def
@@ -46,7 +46,7 @@ $(TOP_DIR)/5_1_htree.odb: $(call sig,flow/top/htree.tcl flow/top/corners.tcl flo
                           $(TOP_DIR)/4_place.odb $(TOP_CORNERS)
 	$(call top_stage,htree)
 
-$(TOP_DIR)/5_cts.odb $(TOP_DIR)/5_cts.def &: $(call sig,flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_procs.tcl) \
+$(TOP_DIR)/5_cts.odb $(TOP_DIR)/5_cts.def &: $(call sig,flow/top/cts.tcl flow/top/channel.tcl flow/top/corners.tcl flow/top/clock_procs.tcl) \
                                             $(TOP_DIR)/5_1_htree.odb
 	$(call top_stage,cts)
 
@@ -54,7 +54,7 @@ $(TOP_DIR)/6_1_grt.odb: $(call sig,flow/top/grt.tcl flow/top/route_capacity.tcl 
                         $(TOP_DIR)/5_cts.odb
 	$(call top_stage,grt)
 
-$(TOP_DIR)/6_2_shift.odb: $(call sig,flow/top/shift_hold.tcl flow/top/route_capacity.tcl constraints/hge_top_shift.sdc) \
+$(TOP_DIR)/6_2_shift.odb: $(call sig,flow/top/shift_hold.tcl flow/top/route_capacity.tcl flow/top/channel.tcl constraints/hge_top_shift.sdc) \
                           $(TOP_DIR)/6_1_grt.odb
 	$(call top_stage,shift_hold)
 

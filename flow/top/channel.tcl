@@ -27,6 +27,17 @@ proc kernel_channel_box {} {
        [tcl::mathfunc::min {*}$east_edges] [tcl::mathfunc::max {*}$tops]
 }
 
+# The kernel's select and merge cells stand mostly in the kernel channel, and
+# their pins take the channel's tracks along with the rows that cross it.
+# Padding on each side spreads them: packed at the placement density, they
+# left one to three gcell edges a track over capacity in the channel's lower
+# write pin zone at the global routes of the grt and route stages.
+proc pad_kernel_cells {} {
+  global kernel_cells kernel_cell_padding
+  set_placement_padding -instances [get_cells $kernel_cells] \
+    -left $kernel_cell_padding -right $kernel_cell_padding
+}
+
 # Each row of the report is a gcell boundary across the kernel channel, the
 # strip between the two columns of kernel macros. A net crosses it where one
 # of its route guides on a vertical layer lies in the channel and spans the

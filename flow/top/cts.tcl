@@ -5,11 +5,13 @@
 source flow/top/settings.tcl
 source flow/top/corners.tcl
 source flow/procs.tcl
+source flow/top/channel.tcl
 source flow/top/clock_procs.tcl
 set_thread_count $thread_count
 
 read_db $result_dir/5_1_htree.odb
 read_sdc $sdc_file
+pad_kernel_cells
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance

@@ -12,6 +12,7 @@ set_thread_count $thread_count
 read_db $result_dir/6_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+pad_kernel_cells
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance

@@ -12,6 +12,7 @@ set_thread_count $thread_count
 read_db $result_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+pad_kernel_cells
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
@@ -31,6 +32,14 @@ source flow/top/route_capacity.tcl
 
 global_route -congestion_report_file $report_dir/6_1_grt_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find when they are read, so they are read again on
+# the routed estimates: chosen before any parasitics, that register stood at
+# 631 ps against a mean near 460, and the scan inputs of the upper
+# partitions missed by 68 ps.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 partition_timing
 report_stage_timing $report_dir/6_1_grt_before_repair.rpt model_partitions
 
@@ -47,7 +56,16 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $area_setup}]
 detailed_placement
 check_placement -verbose
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -congestion_report_file $report_dir/6_1_grt_congestion.rpt -allow_congestion
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+set overflow_edges [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+if {$overflow_edges > 0} {
+  error "global route after repair: $overflow_edges gcell edges over derated capacity"
+}
 estimate_parasitics -global_routing
 puts [format "grt: hold repair added %.1f um2" $hold_area]
 

@@ -5,10 +5,12 @@
 source flow/top/settings.tcl
 source flow/platform.tcl
 source flow/procs.tcl
+source flow/top/channel.tcl
 set_thread_count $thread_count
 
 read_db $result_dir/3_pdn.odb
 read_sdc $sdc_file
+pad_kernel_cells
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance

@@ -12,6 +12,7 @@ set_thread_count $thread_count
 read_db $result_dir/6_2_shift.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+pad_kernel_cells
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
@@ -62,6 +63,8 @@ detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $ro
 # routes foretold, so setup and hold are repaired once more on extracted
 # parasitics, and the changed nets are routed again.
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules -for_timing
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 partition_timing
 report_stage_timing $report_dir/6_route_before_repair.rpt model_partitions
 global_route -start_incremental

@@ -29,7 +29,7 @@ global_placement -density $place_density -random_seed $placement_seed
 # ----------------------------------------------------------------------------
 
 stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $scan_column_width \
-  $sync_first_stage $report_dir/2_scan_chains.rpt
+  $sync_first_stage $report_dir/2_scan_chains.rpt $scan_chain_by_clock_net
 
 # ----------------------------------------------------------------------------
 # Results

@@ -53,6 +53,10 @@ set kernel_orients     {MY R0}
 set channel_reserve        0.25
 set channel_reserve_layers {M5 M7}
 
+# Sites of padding on each side of the kernel server's cells
+set kernel_cells           u_kernel.*
+set kernel_cell_padding    2
+
 # Each kernel macro's 530 pins leave its channel edge on M4 at 0.14 um pitch
 # and turn within the first gcells. Rows stop this far beyond the halo on
 # that edge, so that no cell takes those gcells' tracks.
@@ -110,6 +114,8 @@ set scan_enable_port   scan_en
 set scan_in_port       scan_in
 set scan_out_port      scan_out
 set scan_column_width  6.0
+# Chains run through one clock gate's registers after another
+set scan_chain_by_clock_net 1
 set sync_first_stage   *meta*
 
 # ----------------------------------------------------------------------------

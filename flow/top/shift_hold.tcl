@@ -5,6 +5,7 @@
 source flow/top/settings.tcl
 source flow/top/corners.tcl
 source flow/procs.tcl
+source flow/top/channel.tcl
 source flow/top/clock_procs.tcl
 set_thread_count $thread_count
 
@@ -13,6 +14,7 @@ set_thread_count $thread_count
 read_db $result_dir/6_1_grt.odb
 set ::clock_tree_built 1
 read_sdc -mode shift $shift_sdc_file
+pad_kernel_cells
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
@@ -27,6 +29,8 @@ source flow/top/route_capacity.tcl
 
 global_route -allow_congestion
 estimate_parasitics -global_routing
+read_sdc -mode shift $shift_sdc_file
+set_propagated_clock [all_clocks]
 set area_before [cell_area]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
