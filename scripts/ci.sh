@@ -31,6 +31,7 @@ step bench-top    signoff_step signoff/hge_top.toml  $OUT/bench-top  --only lock
 step xcheck       make xcheck THREADS=$THREADS
 step proofs-part  make mutant-proofs-part
 step proofs-top   make mutant-proofs-top
+step kernel-write make kernel-write-proof kernel-write-fault
 
 # ----------------------------------------------------------------------------
 # Synthesis, equivalence and layout at full size
