@@ -91,6 +91,16 @@ xcheck: $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)
 	$(call run_bench,tb/xcheck_top.f,$(strip $(XCHECK_RTL)) $(CELL_MODELS),xcheck_top,$(CHECKS_DIR)/xcheck.log)
 
-.PHONY: check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top xcheck
+# ----------------------------------------------------------------------------
+# Power intent checks against mutants
+# ----------------------------------------------------------------------------
+
+# The sign-off mutation check simulates a flattened model, to which the power
+# intent checks bound into the partition's modules cannot attach, so its
+# mutants 98 and 99 are made here in copies of the RTL and must fail them.
+power-mutants: $(CELL_MODELS)
+	bash scripts/power_mutants.sh $(CHECKS_DIR)/power_mutants $(CELL_MODELS) $(SIM_TOP_COMMAND)
+
+.PHONY: check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top xcheck power-mutants
 
 include tools/sim_checks.mk

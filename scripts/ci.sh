@@ -32,6 +32,7 @@ step xcheck       make xcheck THREADS=$THREADS
 step proofs-part  make mutant-proofs-part
 step proofs-top   make mutant-proofs-top
 step kernel-write make kernel-write-proof kernel-write-fault
+step power-mutants make power-mutants THREADS=$THREADS
 
 # ----------------------------------------------------------------------------
 # Synthesis, equivalence and layout at full size

@@ -102,6 +102,7 @@ step proofs-part  make mutant-proofs-part
 step proofs-top   make mutant-proofs-top
 step kernel-proofs make kernel-write-proof kernel-equiv
 step kernel-proof-faults make kernel-write-fault kernel-equiv-fault
+step power-mutants make power-mutants THREADS="$THREADS"
 step flat-timing  make flat-timing THREADS="$THREADS"
 step clock-targets make clock-targets THREADS="$THREADS"
 step htree       make htree-report THREADS="$THREADS"
