@@ -276,7 +276,8 @@ of the bus, drops a transfer when it sees ``presetn`` low.
 ====================================
 
 The sign-off mutation check of ``hge_top`` left seven mutants that no test
-caught and that its own proof did not decide. Two are now caught by the reset
+caught and that its own proof did not decide, and release 1.3 added mutant 20
+in the reset bypass. Two are now caught by the reset
 tests of section 2. Three are shown by a proof to change no port of
 ``hge_top``, and two remain survivors. The proofs are k-induction on a miter of
 the original module and a mutated copy that a script makes from the RTL at
@@ -308,18 +309,30 @@ table, with the numbers that the check gives.
 | 95  | ``hge_rst.sv`` line 65,        | Caught by the same step sweep, the crossing being cleared   |
 |     | ``cross_delay[24]`` stuck at 0 | 25 cycles early                                             |
 +-----+--------------------------------+-------------------------------------------------------------+
-| 98  | ``part_bank.sv`` line 178,     | Survives. The bank then reads its macro in every cycle, and |
-|     | ``pass_read`` stuck at 1 in    | only ``read_data`` changes, in cycles without a read.       |
-|     | ``u_part0`` bank 7             | ``part_pass`` registers that data towards the FFT without   |
-|     |                                | its valid, so a proof must span the bank, the pass          |
-|     |                                | sequencer and the FFT, which has not been made              |
+| 20  | ``rst_bypass.sv`` line 17,     | Survives. Only the bypass of core region 1 is changed, and  |
+|     | ``test_mode`` stuck at 0 at    | only in test mode: with ``test_mode`` at 1 it then passes   |
+|     | the inverter of                | ``rst_n`` or the reset stage, so a reset applied in test    |
+|     | ``g_core_bypass[1]``           | mode while the stage is high is lost there. Functional mode |
+|     |                                | is unchanged, every bench run is in functional mode and the |
+|     |                                | scan shift simulation holds ``rst_n`` high, so no run of    |
+|     |                                | the project reaches it                                      |
 +-----+--------------------------------+-------------------------------------------------------------+
-| 99  | ``hge_part.sv`` line 118, the  | Survives. The FFT and the transfer-function multiplier of   |
-|     | ``u_cg_pass`` enable of        | ``u_part2`` are clocked in every cycle. Both qualify their  |
-|     | ``u_part2`` held on            | data by a valid that travels with it, so only unqualified   |
-|     |                                | data registers change, but a proof must span the pass       |
-|     |                                | sequencer, the FFT and the multiplier, which has not been   |
-|     |                                | made                                                        |
+| 98  | ``part_bank.sv`` line 178,     | Survives in the sign-off check. The bank then reads its     |
+|     | ``pass_read`` stuck at 1 in    | macro in every cycle, which no port shows. The power intent |
+|     | ``u_part0`` bank 7             | checks (``tb/power_checks.sv``, run as a second bench of    |
+|     |                                | each level) catch it in RTL simulation: ``make              |
+|     |                                | power-mutants`` runs the mutation in a copy of the RTL, and |
+|     |                                | the workload fails with "macro read enable high with no     |
+|     |                                | product and no pass read". The sign-off mutation check      |
+|     |                                | simulates a flattened model of ``hge_top`` in which the     |
+|     |                                | partition's modules no longer exist, so the checks, which   |
+|     |                                | are bound into those modules, do not run there              |
++-----+--------------------------------+-------------------------------------------------------------+
+| 99  | ``hge_part.sv`` line 118, the  | Survives in the sign-off check, as 98. The pass clock of    |
+|     | ``u_cg_pass`` enable of        | ``u_part2`` then runs during a splat, which no port shows;  |
+|     | ``u_part2`` held on            | the power intent checks catch it in ``make power-mutants``  |
+|     |                                | ("pass clock running during a splat with no pass sample in  |
+|     |                                | flight") but cannot attach to the flattened model           |
 +-----+--------------------------------+-------------------------------------------------------------+
 | 100 | ``hge_cordic.sv`` line 123,    | Proven, ``out_m100`` (283 s), on ``hge_out``. The stale     |
 |     | reset of ``y[10]`` lost        | ``y[10]`` reaches only stages without a valid sample, and   |
@@ -371,5 +384,73 @@ given in the following table.
 |     |                                | cycles                                                      |
 +-----+--------------------------------+-------------------------------------------------------------+
 
-Across both levels, 110 of the partition and 98 and 99 of the top survive,
-and 91 is caught only by a reset below the specified minimum.
+Across both levels, 110 of the partition and 20, 98 and 99 of the top
+survive in the sign-off mutation check, and 91 is caught only by a reset
+below the specified minimum. Release 1.3 drew mutant 20 in the new reset
+bypass. The mutants drawn in the rebuilt kernel server (hge_kernel.sv) were
+all caught.
+
+5 Kernel server data flow by macro row
+======================================
+
+The kernel server's data flow was rebuilt for release 1.3 (section 3.2.1 of
+the specification), and the change's plan was reviewed in the same way as the
+first plan: by a reviewer with no part in it, given only the specification
+and the plan, who worked concrete cases through it cycle by cycle and kept a
+small cycle model of the old and the new structure (200 random runs of 4,000
+cycles, with every partition reading every macro row and 37 or more kernel
+accesses a run, matched the old structure on ``kr_valid``, ``kr_data``, the
+read-back word, the macro writes and the store contents). The findings and
+their fixes are given in the following table.
+
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| Case | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
++======+======================================+==========+======================================+============================+
+| K1   | The plan loaded both row registers   | Medium   | The RTL loads a row register only in | ``make kernel-equiv``,     |
+|      | "on every APB access" without tying  |          | the cycle after a macro read         | ``tb_top``                 |
+|      | the load to the read. A write to     |          | (``read_valid``), as release 1.2's   | ``kernel_word_rmw``        |
+|      | word 3 of row 0x105 with the gate    |          | shared register did, and the         |                            |
+|      | enabled in every access state loads  |          | specification says so                |                            |
+|      | the default macro's data in A_WAIT   |          |                                      |                            |
+|      | and writes it back, losing the other |          |                                      |                            |
+|      | seven words                          |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| K2   | The plan's crossing count left out   | Low      | The select copies stand in each      | Run record kernel-1        |
+|      | the upper row's gate enable, the     |          | macro row with its command copy, and |                            |
+|      | port gates' enables and the select   |          | the specification counts the command,|                            |
+|      | copies (641 to 675 wires, not 636),  |          | enables and selects at the gap       |                            |
+|      | and named a row inside the lower     |          |                                      |                            |
+|      | macro row as the gap                 |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| K3   | The plan left the specification's    | Low      | Sections 3.2, 3.2.1 and 7 describe   | This document set          |
+|      | shared row register, its 4:1 select  |          | the row register of each macro row,  |                            |
+|      | and its crossing count in place      |          | its selects and the new counts, with |                            |
+|      |                                      |          | the cycle-1 path through the two     |                            |
+|      |                                      |          | selects and the wire from the far    |                            |
+|      |                                      |          | macro row                            |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+
+The reviewer found no fault in the following cases, which are covered as
+given in the following table.
+
+==========================================  ================================================  =========================================
+Case                                        What was worked through                           Covered by
+==========================================  ================================================  =========================================
+Slot timing                                 The four partitions back to back, each reading    ``make kernel-equiv``; ``tb_top``
+                                            a macro of the other row; requests 0 to 3         workload and ``tb_part`` with the
+                                            cycles ahead of the slot and pending requests;    kernel server model
+                                            ``kr_valid`` at the pins in cycle 3 and the row
+                                            in the lanes within 6 cycles
+Kernel writes through APB during reads      Accesses run only while the engine is stopped     ``make kernel-equiv``, ``make
+                                            and idle; read-modify-write of a row in each      kernel-write-proof``; ``tb_top``
+                                            macro row keeps the other seven words; read-back  ``kernel_word_rmw``
+                                            of a word just written
+Reset in mid-row                            ``rst_n`` in each cycle of a row's pipeline and   ``make kernel-equiv`` (reset free after
+                                            of an access; gates forced on in reset; the       the first cycle); ``tb_top``
+                                            write held back by ``reset_ahead_n``              ``apb_reset_sweep``
+Scan                                        New gates take ``scan_en`` as test enable; new    Scan shift simulation of ``make
+                                            flops are on ``clk`` in the top's ``clk``         signoff``; sign-off ``crossings``
+                                            chains; no latch added
+Floorplan and crossings                     About 580 wires of the kernel data flow at the    Run record kernel-1 (channel tables of
+                                            gap against about 990 derated tracks at 19.5 um   each global route)
+==========================================  ================================================  =========================================

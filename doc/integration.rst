@@ -27,7 +27,7 @@ The outlines are fixed since RTL freeze and are given in the following table.
 ============  ===========  ===========  ==========================================
 Level         Width (um)   Height (um)  Placement
 ============  ===========  ===========  ==========================================
-``hge_top``   395.388      329.670      Placed by the chip, R0 only
+``hge_top``   389.394      329.670      Placed by the chip, R0 only
 ``hge_part``  149.688      159.840      Inside ``hge_top``, as the table below
 ============  ===========  ===========  ==========================================
 
@@ -50,12 +50,12 @@ has its pins on its spine edge.
 Instance     Origin (um)           Orientation
 ===========  ====================  ===========
 ``u_part0``  (0, 0)                MY (FN)
-``u_part1``  (245.700, 0)          R0 (N)
+``u_part1``  (239.706, 0)          R0 (N)
 ``u_part2``  (0, 169.824)          MY (FN)
-``u_part3``  (245.700, 169.824)    R0 (N)
+``u_part3``  (239.706, 169.824)    R0 (N)
 ===========  ====================  ===========
 
-The spine between the partitions is 96.012 um wide and the channel between
+The spine between the partitions is 90.018 um wide and the channel between
 the lower and upper pair 9.984 um high.
 
 3 Pins
@@ -70,29 +70,29 @@ centre of the first and last pin measured from the block's origin.
 ======================  ===  =====  =====  =====================  ============
 Pins                    Dir  Count  Edge   x, first to last (um)  Clock
 ======================  ===  =====  =====  =====================  ============
-``apb_paddr[15:0]``     in   16     south  166.764 to 169.644     ``pclk``
-``apb_penable``         in   1      south  169.836                ``pclk``
-``apb_prdata[31:0]``    out  32     south  170.028 to 175.980     ``pclk``
-``apb_pready``          out  1      south  176.172                ``pclk``
-``apb_psel``            in   1      south  176.364                ``pclk``
-``apb_pslverr``         out  1      south  176.556                ``pclk``
-``apb_pwdata[31:0]``    in   32     south  176.748 to 182.700     ``pclk``
-``apb_pwrite``          in   1      south  182.892                ``pclk``
-``pclk``                in   1      south  183.084
-``presetn``             in   1      south  183.276                asynchronous
-``test_mode``           in   1      south  183.468
-``scan_en``             in   1      south  183.660
-``scan_in[35:0]``       in   36     south  183.852 to 190.572     section 7
-``scan_out[35:0]``      out  36     south  190.764 to 197.484     section 7
-``clk``                 in   1      south  197.676
-``rst_n``               in   1      south  197.868                asynchronous
-``s_axis_tdata[63:0]``  in   64     south  198.060 to 210.156     ``clk``
-``s_axis_tready``       out  1      south  210.348                ``clk``
-``s_axis_tvalid``       in   1      south  210.540                ``clk``
-``m_axis_tdata[31:0]``  out  32     north  194.412 to 200.364     ``clk``
-``m_axis_tlast``        out  1      north  200.556                ``clk``
-``m_axis_tready``       in   1      north  200.748                ``clk``
-``m_axis_tvalid``       out  1      north  200.940                ``clk``
+``apb_paddr[15:0]``     in   16     south  163.788 to 166.668     ``pclk``
+``apb_penable``         in   1      south  166.860                ``pclk``
+``apb_prdata[31:0]``    out  32     south  167.052 to 173.004     ``pclk``
+``apb_pready``          out  1      south  173.196                ``pclk``
+``apb_psel``            in   1      south  173.388                ``pclk``
+``apb_pslverr``         out  1      south  173.580                ``pclk``
+``apb_pwdata[31:0]``    in   32     south  173.772 to 179.724     ``pclk``
+``apb_pwrite``          in   1      south  179.916                ``pclk``
+``pclk``                in   1      south  180.108
+``presetn``             in   1      south  180.300                asynchronous
+``test_mode``           in   1      south  180.492
+``scan_en``             in   1      south  180.684
+``scan_in[35:0]``       in   36     south  180.876 to 187.596     section 7
+``scan_out[35:0]``      out  36     south  187.788 to 194.508     section 7
+``clk``                 in   1      south  194.700
+``rst_n``               in   1      south  194.892                asynchronous
+``s_axis_tdata[63:0]``  in   64     south  195.084 to 207.180     ``clk``
+``s_axis_tready``       out  1      south  207.372                ``clk``
+``s_axis_tvalid``       in   1      south  207.564                ``clk``
+``m_axis_tdata[31:0]``  out  32     north  191.436 to 197.388     ``clk``
+``m_axis_tlast``        out  1      north  197.580                ``clk``
+``m_axis_tready``       in   1      north  197.772                ``clk``
+``m_axis_tvalid``       out  1      north  197.964                ``clk``
 ======================  ===  =====  =====  =====================  ============
 
 Every output is driven by a register. The constraints give every input a
@@ -110,9 +110,9 @@ table.
 =========  ===========  ===============  ================  ===============================
 Clock      Pin x (um)   Period, func     Period, shift     Tree
 =========  ===========  ===============  ================  ===============================
-``clk``    197.676      714 ps           5,000 ps          H-tree to the four partitions,
+``clk``    194.700      714 ps           5,000 ps          H-tree to the four partitions,
                                                            local trees in the spine
-``pclk``   183.084      10,000 ps        5,000 ps          Local tree of the APB port
+``pclk``   180.108      10,000 ps        5,000 ps          Local tree of the APB port
 =========  ===========  ===============  ================  ===============================
 
 The constraints use a setup uncertainty of 20 ps and a hold uncertainty of
@@ -130,7 +130,7 @@ of each other. The measured insertion delay, skew and tap arrivals are given
 in section 12.
 
 The H-tree runs from the ``clk`` pin up the spine on M7 to the H centre at
-(198, 165) um. Its M7 bar runs at x = 198 um from y = 80 to 250 um, and two M6
+(194.7, 164.8) um. Its M7 bar runs at x = 194.7 um from y = 80 to 250 um, and two M6
 bars at y = 80 and 250 um end at the partitions' clock pins (y = 79.932 um in
 each partition). The top's own flops and SRAMs hang on local trees below taps
 on these bars.

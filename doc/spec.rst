@@ -157,7 +157,8 @@ lanes.
 | 0      | Slot. The pending request drives the macro       | Spine, kernel channel    |
 |        | address and enable, and the macro registers them |                          |
 +--------+--------------------------------------------------+--------------------------+
-| 1      | SRAM read, 4:1 macro select, shared row register | Spine, kernel channel    |
+| 1      | SRAM read, column select and row register of the | Spine, kernel channel,   |
+|        | slot's macro row (section 3.2.1)                 | beside the macro row     |
 +--------+--------------------------------------------------+--------------------------+
 | 2      | Top port register of the slot's partition        | Spine, beside the        |
 |        |                                                  | partition's pins         |
@@ -171,14 +172,66 @@ lanes.
 ``kr_valid`` is therefore at the partition's pins in cycle 3, and the row is in
 the lanes' row register at the end of cycle 4, five cycles against the limit
 of six from the slot. The SRAM's clock-to-output of about 220 ps leaves about
-450 ps of the cycle for the 4:1 select and the wire to the shared row register.
+450 ps of the cycle for the two 2:1 selects and the wire from the far macro
+row (about 95 um) to the row register.
 The latency from ``kr_req`` at the partition's pins to ``kr_valid`` at its pins
 is 5 to 8 cycles, since the request waits 0 to 3 cycles for the slot after the
 top's input register. The partition sends a request only when it can take the
-row, keeps at most two open and works with any latency up to 12 cycles. The
-shared row register drives the 1,024 wires of the kernel bus, 256 to each
-partition, from the spine. Row r = bin * 16 + dy of the
-store is in macro r[9:8] at address r[7:0].
+row, keeps at most two open and works with any latency up to 12 cycles. Row
+r = bin * 16 + dy of the store is in macro r[9:8] at address r[7:0]. Macro m
+stands in column m[1] (0 west, 1 east) and macro row m[0] (0 lower, 1 upper)
+of the kernel block (section 7).
+
+3.2.1 Data flow by macro row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kernel block's lower macro row stands beside the kernel pins of
+``u_part0`` and ``u_part1``, its upper row beside those of ``u_part2`` and
+``u_part3``. Each macro row has its own copy of the macro command register
+(address, the enables of its two macros and the write enable), its own 2:1
+column select of its two macros' read data, and its own 256-bit row register
+behind its own clock gate. A row register takes the selected data of its own
+macro row when the macro read stands there, and the other row's selected data
+otherwise. The lower row register is loaded on a read for ``u_part0`` or
+``u_part1`` and on every APB access, the upper one on a read for ``u_part2`` or
+``u_part3`` and on every APB access, in each case only in the cycle after a
+macro read (``read_valid``). The top port register of partition p takes the row
+register of its own macro row.
+
+An APB word access reads its row into both row registers. The read-back word
+comes from the lower row register. A word write is merged into each row
+register with the word and its index, and the lower macros take the lower
+merge, the upper macros the upper one, so that only the word, its index and
+the command cross between the macro rows. The written row reaches the macro in
+the cycle after the write command register is loaded, and its sources hold
+their values from that load, so the write data is timed as a two-cycle path
+(a proof run by ``make kernel-write-proof`` shows that the row registers, the
+word and its index never change in the cycle before a macro write).
+
+The row bits cross the gap between the macro rows as given in the following
+table, with the figures of release 1.2 beside them.
+
++--------------------------------------------+----------------+----------------+
+| Signals across the gap between macro rows  | Release 1.2    | Release 1.3    |
++============================================+================+================+
+| Read data down to the row register         | 512 (both      | 256 (upper     |
+|                                            | upper macros)  | row, selected) |
++--------------------------------------------+----------------+----------------+
+| Row up towards the upper partitions        | 256 (shared    | 256 (lower     |
+|                                            | row register)  | row, selected) |
++--------------------------------------------+----------------+----------------+
+| Write data to the upper macros             | 256            | 35 (word and   |
+|                                            |                | index)         |
++--------------------------------------------+----------------+----------------+
+| Command, gate enables and selects          | about 15       | about 30 (one  |
+|                                            |                | copy a row)    |
++--------------------------------------------+----------------+----------------+
+| Total of the kernel data flow              | about 1,040    | about 580      |
++--------------------------------------------+----------------+----------------+
+
+The lower row's selected data feeds the upper row register and the upper
+row's feeds the lower one, each over one wire a bit. The layout figures of
+these crossings are in section 7.
 
 3.3 Bank loop
 -------------
@@ -642,33 +695,33 @@ see their synchronous reset, and the test enable is ``scan_en``. The design has
 two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 200 MHz and
 ``scan_en`` and ``test_mode`` are 1. Each partition has 8 scan chains, brought
 straight out to top ports, and the top has 4 (3 on ``clk``, 1 on ``pclk``). No
-chain mixes clock domains.
+chain mixes clock domains. The top's chains run through the registers of one
+clock gate after another, which keeps hops between gated trees, and their
+hold buffers in shift mode, few.
 
 7 Floorplan
 ===========
 
-The die is 396 x 330 um (1.2:1). This is a first estimate, and the first
-synthesis corrects it while holding the partitions at 62% utilization. The
-four partitions, each 150 x 160 um, stand in the corners around a vertical
-spine of 96 um (396 - 2 x 150), which contains the top's logic and SRAMs. A
-plain channel of 10 um (330 - 2 x 160) separates the lower and the upper
-pairs. The left pair is mirrored so that every partition has its ports on its
-spine edge. The first placement is given in the following table (lower left
-corner, um).
+The die is 389.394 x 329.670 um (1.18:1, 128,372 um2). The four partitions,
+each 149.688 x 159.840 um, stand in the corners around a vertical spine of
+90 um, which contains the top's logic and SRAMs. A plain channel of 10 um
+separates the lower and the upper pairs. The left pair is mirrored so that
+every partition has its ports on its spine edge. The placement is given in
+the following table (lower left corner, um).
 
 +----------------------------+------------------------------+--------------------------------+
 | Instance                   | Lower left (um)              | Orientation                    |
 +============================+==============================+================================+
 | ``u_part0``                | (0, 0)                       | MY                             |
 +----------------------------+------------------------------+--------------------------------+
-| ``u_part1``                | (246, 0)                     | R0                             |
+| ``u_part1``                | (239.7, 0)                   | R0                             |
 +----------------------------+------------------------------+--------------------------------+
-| ``u_part2``                | (0, 170)                     | MY                             |
+| ``u_part2``                | (0, 169.8)                   | MY                             |
 +----------------------------+------------------------------+--------------------------------+
-| ``u_part3``                | (246, 170)                   | R0                             |
+| ``u_part3``                | (239.7, 169.8)               | R0                             |
 +----------------------------+------------------------------+--------------------------------+
-| Kernel store, 2 x 2 block  | x 158 to 238, y 79 to 251    | Left column MY, right column   |
-|                            |                              | R0                             |
+| Kernel store, 2 x 2 block  | x 154.7 to 234.7, y 75.8 to  | Left column MY, right column   |
+|                            | 253.8                        | R0                             |
 +----------------------------+------------------------------+--------------------------------+
 | Source FIFOs ``u_fifo0``,  | Beside ``u_part0`` and       | Pins toward the spine center   |
 | ``u_fifo1``                | ``u_part1``, y 20 to 62      |                                |
@@ -686,29 +739,37 @@ band, next to the kernel pins, and the FFT, the multiply and the pass
 sequencer take the east band.
 
 The kernel store is a 2 x 2 block of 33.25 x 84 um macros in the spine. Its
-left column is mirrored so that every pin edge faces the 19.5 um channel
-between the columns, from which the shared row register feeds the kernel bus
-to both sides, and the two rows stand 10 um apart. The channel carries the
-macros' read and write data and the kernel bus to the port registers below
-and above the block, and it is where global routing is tightest: at its
-tightest row about 880 nets cross it vertically. At 13.5 um with the rows
-4 um apart, 105 gcell edges overflowed; the wider channel and gap, with the
-gap kept free of cells, brought this to 29 (run record route-4). Rows stop
-2 um beyond the halo on each macro's pin side, so that the pins' wires turn
-in gcells free of cells, the core's M7 straps stay off the channel over the
-macro rows, and M6 and M7 are derated by 0.10 for global routing, since M6
-is the only free horizontal layer over the macros. With these no gcell edge
-is over its derated capacity ahead of detailed routing (run record route-6).
-The margin is a track or two. Each of the 256 row bits crosses a row of the
-channel about four times wherever its register stands (two read data of the
-other macro row, the row to the other row's port registers and the write
-data to the other row's macros), about 1,024 wires against about 990 tracks
-of derated vertical capacity, so a change of the spine's cells ahead of the
-route stage can leave an edge over (run record clock-1).
+left column is mirrored so that every pin edge faces the 13.5 um kernel
+channel between the columns, and the two macro rows stand 10 um apart. Each
+macro's read data leaves its lower half and its write data enters its upper
+half, so the channel carries each macro row's read data to its row register
+and the merged row back up to the write pins, and between the rows the
+selected row in each direction (section 3.2.1), about 580 wires of the kernel
+data flow at the gap against about 1,040 in release 1.2. Rows stop 2 um
+beyond the halo on each macro's pin side, so that the pins' wires turn in
+gcells free of cells, the core's M7 straps stay off the channel over the
+macro rows, and M6 and M7 are derated by 0.10 for global routing, since M6 is
+the only free horizontal layer over the macros (run record route-6).
+
+The router fills the channel with nets that could also run over the macros
+on M5 and M7: its busiest row stood at about 90% of its derated vertical
+tracks at 13.5, 14.5, 15 and 19.5 um alike (run record kernel-1). A quarter
+of the M5 and M7 tracks in the channel, about a seventh of its derated
+vertical tracks, is therefore held free by routing obstructions over the
+kernel block's height, so that a metal-only change through the channel can
+still route, and every global route of the flow must leave the channel's
+busiest row at or below 85% of its derated vertical tracks. The kernel
+server's cells, most of which stand in the channel, are placed with two
+sites of padding on each side, so that their pins leave the channel's tracks
+to the rows that cross it. In release 1.2
+the channel was 19.5 um wide and its busiest row stood at 97% with no
+reserve, so a change of the spine's cells ahead of the route stage could
+leave an edge over (run record clock-1).
 The 5 um left between each column and the partitions carries the kernel
-pins' wires behind the macros. The source
-FIFOs (16.72 x 42 um) stand below and above the kernel block, each beside the spine edge of its partition, with
-their pins toward the spine center. Every macro blocks M1 to M4 only, so the
+pins' wires behind the macros. The source FIFOs (16.72 x 42 um) stand below
+and above the kernel block, each beside the spine edge of its partition, with
+their pins toward the spine center, and each FIFO's logic is placed in a
+region beside its macro. Every macro blocks M1 to M4 only, so the
 clock bars on M6 and M7 and the power straps pass over them.
 
 A partition has 400 pins (268 for the kernel port, 35 for samples, 31 for
@@ -729,7 +790,7 @@ pin and of the four partition clock pins from the database, places its
 buffers in the spine and routes on M7 (vertical) and M6 (horizontal) with
 double width and double spacing. It reports the arrival at every tap. The
 trunk runs from the south clock pin up the spine to the H center at
-(198, 165). The H bar runs on M7 at x = 198 from y = 80 to y = 250, in the
+(194.7, 164.8). The H bar runs on M7 at x = 194.7 from y = 80 to y = 250, in the
 channel of the kernel block, and two M6 bars at y = 80 and y = 250 end at the
 four partition clock pins. The top's own flops and SRAMs hang on local trees
 below taps on these bars, delayed to match the partitions' sinks. Each clock
