@@ -22,13 +22,13 @@ define top_stage
 	  || (tail -20 $(TOP_DIR)/$(1).log; false)
 endef
 
-$(TOP_DIR)/1_floorplan.odb: $(call sig,flow/top/floorplan.tcl flow/top/channel.tcl $(TOP_COMMON) $(TOP_SDC) constraints/hge_top_common.sdc) $(TOP_NETLIST) $(PART_VIEWS)
+$(TOP_DIR)/1_floorplan.odb: $(call sig,flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) constraints/hge_top_common.sdc) $(TOP_NETLIST) $(PART_VIEWS)
 	$(call top_stage,floorplan)
 
 $(TOP_DIR)/2_scan.odb: $(call sig,flow/top/scan.tcl flow/scan.tcl) $(TOP_DIR)/1_floorplan.odb
 	$(call top_stage,scan)
 
-$(TOP_DIR)/3_pdn.odb: $(call sig,flow/top/pdn.tcl) $(TOP_DIR)/2_scan.odb
+$(TOP_DIR)/3_pdn.odb: $(call sig,flow/top/pdn.tcl flow/top/channel.tcl) $(TOP_DIR)/2_scan.odb
 	$(call top_stage,pdn)
 
 $(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def &: $(call sig,flow/top/place.tcl flow/top/channel.tcl) $(TOP_DIR)/3_pdn.odb

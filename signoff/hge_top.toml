@@ -124,17 +124,6 @@ to     = ["u_rst.u_pclk_sync.meta"]
 modes  = ["func"]
 reason = "presetn synchronized into pclk"
 
-# The partitions' reset pins take rst_n through the test-mode bypass, one kit
-# mux (rst_bypass) for each partition. Its rst_n input is selected only while
-# test_mode is 1; in functional mode the reset pipeline's register drives the
-# pins. The check traces the mux's structure, so the arc is listed here.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_part*.rst_n"]
-modes  = ["func"]
-reason = "reaches the partition reset pins only through the rst_n input of the test-mode bypass mux u_rst.g_part_bypass[*].u_bypass.u_mux, which functional mode deselects with test_mode at 0"
-
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------------

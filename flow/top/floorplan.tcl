@@ -98,29 +98,6 @@ foreach inst $kernels {
   }
 }
 
-# Track reserve: a share of each vertical layer's tracks in the kernel channel
-# is kept free of wires by routing obstructions, spread evenly across the
-# channel. The router otherwise fills the channel to about 90% of its
-# derated tracks at any width, with nets that could run over the macros, and
-# a metal-only change through the channel then finds no track.
-source flow/top/channel.tcl
-lassign [kernel_channel_box] channel_x1 channel_y1 channel_x2 channel_y2
-set reserved 0
-foreach layer_name $channel_reserve_layers {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set half  [expr {[$layer getWidth] / 2}]
-  set index 0
-  foreach x [[[ord::get_db_block] findTrackGrid $layer] getGridX] {
-    if {$x <= $channel_x1 || $x >= $channel_x2} continue
-    incr index
-    if {int($index * $channel_reserve) == int(($index - 1) * $channel_reserve)} continue
-    odb::dbObstruction_create [ord::get_db_block] $layer \
-      [expr {$x - $half}] $channel_y1 [expr {$x + $half}] $channel_y2
-    incr reserved
-  }
-}
-puts "floorplan: $reserved tracks reserved in the kernel channel"
-
 # ----------------------------------------------------------------------------
 # Source FIFOs
 # ----------------------------------------------------------------------------

@@ -96,6 +96,54 @@ pdngen
 odb::dbObstruction_destroy $channel_keepout
 
 # ----------------------------------------------------------------------------
+# Kernel channel track reserve
+# ----------------------------------------------------------------------------
+
+# A share of the signal tracks of M5 and M7 in the kernel channel is kept
+# free of wires by routing obstructions, spread evenly across the channel.
+# The router otherwise fills the channel to about 90% of its derated tracks
+# at any width, with nets that could run over the macros, and a metal-only
+# change through the channel then finds no track. The obstructions follow
+# the grid: made before it, they held the grid generator off most of the
+# channel's M5 straps, and the top's drop rose to 2.8%.
+source flow/top/channel.tcl
+lassign [kernel_channel_box] channel_x1 channel_y1 channel_x2 channel_y2
+set reserved 0
+foreach layer_name $channel_reserve_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set half  [expr {[$layer getWidth] / 2}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} continue
+        if {[$shape yMax] <= $channel_y1 || [$shape yMin] >= $channel_y2} continue
+        lappend straps [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  set index 0
+  foreach x [[$block findTrackGrid $layer] getGridX] {
+    if {$x <= $channel_x1 || $x >= $channel_x2} continue
+    set covered 0
+    foreach strap $straps {
+      if {$x + $half > [lindex $strap 0] && $x - $half < [lindex $strap 1]} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} continue
+    incr index
+    if {int($index * $channel_reserve) == int(($index - 1) * $channel_reserve)} continue
+    odb::dbObstruction_create $block $layer \
+      [expr {$x - $half}] $channel_y1 [expr {$x + $half}] $channel_y2
+    incr reserved
+  }
+}
+puts "pdn: $reserved tracks reserved in the kernel channel"
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 

@@ -45,12 +45,14 @@ set kernel_channel     13.5
 set kernel_stack_gap   10.0
 set kernel_orients     {MY R0}
 
-# Share of the M5 and M7 tracks in the kernel channel kept free for
-# metal-only changes, about a seventh of the channel's derated vertical
+# Share of the M5 and M7 signal tracks in the kernel channel kept free for
+# metal-only changes, about a ninth of the channel's derated vertical
 # tracks. M3 stays whole for the pins of the cells in the channel: with a
 # seventh of M3 held too, the router left a horizontal edge over capacity
-# in the channel when a clock gate moved at the clock tree stage.
-set channel_reserve        0.25
+# in the channel when a clock gate moved at the clock tree stage. A quarter
+# of M5 and M7, with the grid's straps in place, left three edges over in an
+# incremental route of the ECO stage (run record kernel-1).
+set channel_reserve        0.20
 set channel_reserve_layers {M5 M7}
 
 # Sites of padding on each side of the kernel server's cells
