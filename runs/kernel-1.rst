@@ -8,7 +8,7 @@ four kernel macros made each of the 256 row bits cross the channel about four
 times, and the route stage's global route ended with no edge over by a track
 or two. This record follows the change that gives that margin back and the
 spine area that the channel had been widened by. It covers commits 9d4b0d8
-(RTL), 75442d5 and a320d28 (flow). Every experiment below ran the top alone,
+(RTL), 75442d5, a320d28 and d097392 (flow). Every experiment below ran the top alone,
 at four threads, on release 1.2's partition views, which the change leaves
 as they are. The whole ``make signoff`` of the result is run release-6.
 
@@ -67,8 +67,12 @@ The router's region adjustment takes capacity away at the region's edges as
 well (run record route-5 saw the same), so the reserve is made of routing
 obstructions over single tracks, which leave the gcell grid alone. With a
 seventh of M3 held as well, the case of section 4 left one horizontal edge
-over in the channel, so the reserve holds a quarter of the M5 and M7 tracks
-only (122 tracks at 13.5 um) and M3 stays whole for the cells' pins.
+over in the channel, so the reserve holds M5 and M7 tracks only and M3 stays
+whole for the cells' pins. The obstructions were first made at the
+floorplan, where they held the grid generator off the channel's M5 straps
+(three short straps a net in place of four whole ones), and the top's IR
+drop rose to 2.78% (section 3). They are now made after the grid, on the
+signal tracks that no strap covers.
 
 3 Timing and the last edges
 ===========================
@@ -115,8 +119,26 @@ Padding 2, write merged in the row     79.7%         ECO: 3 edges over
 registers (RTL variant)
 =====================================  ============  =====================  ==============
 
-The flow of commit a320d28 is the fifth row: every global route ends with no
-edge over, and the channel's busiest row stays at 78.5% at most.
+The fifth row was commit a320d28, whose whole ``make signoff`` (the second
+attempt at run release-6) passed every global route but failed the top's IR
+drop: 2.78% VDD and 2.70% VSS against 1.5%, at the H-tree's bar ends in the
+channel, because the reserve made at the floorplan had taken the channel's
+M5 straps. With the reserve made after the grid the following runs were
+made on the same netlist.
+
+==========================================  ============  ======================  ==============
+Flow                                        Busiest row   Result                  Final report
+==========================================  ============  ======================  ==============
+A quarter of M5 and M7 held, padding 2      78.0%         ECO: 3 edges over
+Same, padding 1                             not read      ECO passed, final not
+                                                          run (disk full)
+Same, padding 3                             not read      route: 2 edges over
+A fifth of M5 and M7 held, padding 2        79.4%         passes                  +14.6 / +8.3 ps
+==========================================  ============  ======================  ==============
+
+The last row is commit d097392 (95 tracks held). ``signoff run --only ir``
+on its layout gives 1.25% (limit 1.5%), against 1.02% in release-5, whose
+channel was 6 um wider with a fourth M5 strap a net.
 
 4 The clock gate case of run clock-1
 ====================================
@@ -133,20 +155,22 @@ Flow                                   Busiest row   Result
 Old netlist, reserve 0.15 on M3-M7     77.3%         route: 1 horizontal edge
 Old netlist, reserve 0.12 on M3-M7     79.8%         passes, +24.4 / +7.7 ps
 Old netlist, reserve 0.25 on M5, M7    77.1%         passes, +14.4 / +9.2 ps
-Release-6 netlist, padding 2 (landed)  78.5%         route: 1 edge over
+Release-6 netlist, padding 2           78.5%         route: 1 edge over
                                                      (y = 206 um)
 Release-6 netlist, padding 3           77.5%         passes, +16.2 / +7.5 ps
 Release-6 netlist, 15.5 um channel     83.4%         passes, +17.8 / +7.7 ps
+Reserve after the grid, a quarter      78.6%         passes, +16.2 / +8.0 ps
+Reserve after the grid, a fifth        79.1%         passes, +18.0 / +9.8 ps
+(landed, d097392)
 =====================================  ============  ==========================
 
-The landed flow does not meet this case: it routes the moved gate with one
-gcell edge a track over capacity, at the upper macro row's read-to-write
-pin boundary, where release 1.2 left one too. The flows that route it fail
-the normal case instead (padding 3 at the ECO stage, 15.5 um at the grt
-stage). Every local peak of the channel is within a track of capacity, so
-the margin that the reserve gives is an average over each row, not a free
-track in every gcell; the ECO stage's incremental routes of the landed flow
-ended with none over.
+The landed flow routes this case with no gcell edge over capacity in any
+global route, and its busiest channel row stays at 79.1%. The flows before
+it show how narrow that is: several routed the moved gate and failed the
+normal case, or the reverse, each by one to three edges a track over.
+Every local peak of the channel is within a few tracks of capacity, so the
+margin that the reserve gives is an average over each row, not a free track
+in every gcell.
 
 5 Not checked here
 ==================
