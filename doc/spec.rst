@@ -753,10 +753,11 @@ the only free horizontal layer over the macros (run record route-6).
 
 The router fills the channel with nets that could also run over the macros
 on M5 and M7: its busiest row stood at about 90% of its derated vertical
-tracks at 13.5, 14.5, 15 and 19.5 um alike (run record kernel-1). A quarter
-of the M5 and M7 tracks in the channel, about a seventh of its derated
+tracks at 13.5, 14.5, 15 and 19.5 um alike (run record kernel-1). A fifth
+of the M5 and M7 signal tracks in the channel, about a ninth of its derated
 vertical tracks, is therefore held free by routing obstructions over the
-kernel block's height, so that a metal-only change through the channel can
+kernel block's height, made after the power grid on tracks that no strap
+covers, so that a metal-only change through the channel can
 still route, and every global route of the flow must leave the channel's
 busiest row at or below 85% of its derated vertical tracks. The kernel
 server's cells, most of which stand in the channel, are placed with two
