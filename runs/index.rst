@@ -65,6 +65,15 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | release-5  | hge_top 13c5f78     | signoff  | +16.2     | 0        | +9.6   | 0         | 0    | 4,581        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| kernel-1   | hge_top a320d28     | route    | +11.8     | 0        | +8.9   | 0         | 0    | n/a          |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-6  | hge_top ebd42a2     | signoff  | +14.9     | 0        | +8.2   | 0         | 0    | 4,856        |
+|            | (IR drop 2.78%)     |          |           |          |        |           |      |              |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-6  | hge_part d097392    | signoff  | +19.7     | 0        | +16.3  | 0         | 0    | 8,493        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-6  | hge_top d097392     | signoff  | +14.9     | 0        | +8.2   | 0         | 0    | 4,856        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -105,7 +114,14 @@ The records are:
 * `release-5 <release-5.rst>`_: make signoff on commit 13c5f78, SIGNOFF PASS
   at both levels and every own step passed, the release runs and CI, the
   figures of release 1.2.
+* `kernel-1 <kernel-1.rst>`_: the kernel server's data flow by macro row,
+  the 13.5 um kernel channel, its track reserve and the clock gate case of
+  clock-1, with every setting that was tried.
+* `release-6 <release-6.rst>`_: make signoff on the kernel server by macro
+  row, three attempts; SIGNOFF PASS at both levels on commit d097392 with the
+  skew over both levels missed (126.4 ps), the channel tables of each global
+  route and the partition's release run.
 
 ``signoff.csv`` holds the main figures of each level's last whole run of the
 landed flow, as the sign-off command writes them with ``--record``; they are
-those of release-5.
+those of release-6.
