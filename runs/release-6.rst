@@ -218,11 +218,14 @@ The skew misses its limit:
    PASS partition taps         slow spread 3.2 ps (limit 15): u_part0 255.6, u_part1 255.1, u_part2 252.6, u_part3 252.4
    PASS skew                   fast 76.7 ps (limit 120) from u_fifo3.u_mem.u_mem/clk (242.1) to u_part0/u_bank[10].u_unit.u_tile_bank.u_mem/rclk (318.8)
 
-The latest sink is now the upper kernel row register, whose clock gate
-stands in the kernel channel and which the ECO stage feeds from the upper
-east tap; its gated tree comes in about 95 ps after the top's target. The
-cause within that tree was not read further in this session, and no fix was
-tried; the miss stands in ``tb/pending``.
+The latest sink is now the upper kernel row register. Its clock gate stands
+in the kernel channel at (197.1, 198.7) um, but the placer spread its 256
+registers from y = 67.5 to 262.4 um, down past the lower macro row, so the
+gated tree spans most of the spine's height: its mean arrival was 519.2 ps
+at the clock tree stage against a target of 455.4 ps, with no delay stage to
+remove. No fix was tried in this session; the miss stands in
+``tb/pending``. Keeping each row register beside its own macro row is the
+fix to try first.
 
 The margins against release-5: flat setup loses 1.6 ps (its worst path is
 now ``u_kernel.access_word[2]`` to ``u_kernel.access_rdata[26]``), flat hold
@@ -264,7 +267,6 @@ d097392 in 1,975 s.
 
 The partition's ``--release`` run read the second attempt's build, not this
 run's, whose partition is the same. The top's ``--release`` run did not
-finish. The cause of the skew miss was located to the upper row register's
-gated tree only; its parts (the gate's feed, the tree below it and the
-delay stages of the ECO stage) were not measured. No flow setting was tried
+finish. The skew miss was traced to the spread of the upper row register's
+flops; the tree's own stages were not measured. No flow setting was tried
 beyond those of run record kernel-1.
