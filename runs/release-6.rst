@@ -209,6 +209,11 @@ Channel's busiest row, route    97.6%             79.2%
 Gcell edges over capacity       0                 0
 ==============================  ================  ================
 
+The project's own model of the top grid reads 0.50% VDD and 0.52% VSS at
+the partitions' pins, 90% of its spine cells within 0.59 and 0.67 mV of the
+sign-off command, and fails with each partition at its whole Liberty load
+(1.58% and 1.66%), as it must.
+
 The skew misses its limit:
 
 .. code-block:: text
