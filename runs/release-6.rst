@@ -259,10 +259,19 @@ gave:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS hge_part: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
-The top's ``signoff run signoff/hge_top.toml --release`` was started on this
-run's clone and build after its sign-off step and had not finished when the
-session ended; with the skew miss, release 1.3 could not have been declared
-from this run in any case.
+The top's ``signoff run signoff/hge_top.toml --release`` on this run's clone
+and build (its own ``--out``) took 60 min and gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2802 s
+   PASS  drc          3 of 3 items passed, 3340 s
+   PASS  faults       4 of 4 items passed, 179 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hge_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The sign-off command's release bars are therefore met at both levels, but
+the project's own skew step is not, so release 1.3 is not declared.
 
 CI (``.ci/run`` with an empty ``HOME``) passed its 18 steps on commit
 d097392 in 1,975 s.
@@ -271,7 +280,6 @@ d097392 in 1,975 s.
 =============
 
 The partition's ``--release`` run read the second attempt's build, not this
-run's, whose partition is the same. The top's ``--release`` run did not
-finish. The skew miss was traced to the spread of the upper row register's
+run's, whose partition is the same. The skew miss was traced to the spread of the upper row register's
 flops; the tree's own stages were not measured. No flow setting was tried
 beyond those of run record kernel-1.
