@@ -261,6 +261,98 @@ proc gated_net {gate} {
   [$gate findITerm GCLK] getNet
 }
 
+# Groups of register clock pins no wider than the span (um) on either axis.
+# A group is cut on its longer axis at the widest gap between neighbouring
+# registers, keeping an eighth of them or more on each side.
+proc register_groups {iterms span} {
+  set points [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm [microns $x] [microns $y]
+  }]
+  set open_groups [list $points]
+  set groups {}
+  while {[llength $open_groups]} {
+    set points [lindex $open_groups 0]
+    set open_groups [lrange $open_groups 1 end]
+    set xs [lsort -real [lmap point $points { lindex $point 1 }]]
+    set ys [lsort -real [lmap point $points { lindex $point 2 }]]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {max($width, $height) <= $span || [llength $points] < 8} {
+      lappend groups [lmap point $points { lindex $point 0 }]
+      continue
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set count  [llength $sorted]
+    set first  [expr {$count / 8}]
+    set cut    $first
+    set widest -1.0
+    for {set index $first} {$index <= $count - $first} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    lappend open_groups [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+  }
+  return $groups
+}
+
+# Copies a clock gate for each group of its registers beyond the first. The
+# group nearest the gate keeps it. Each copy stands at the centre of its group,
+# shares the gate's enable and test enable, and takes its clock from the tap
+# of its own row of the die on the side of the gate's tap. Returns the copies.
+proc split_gate {gate groups tap} {
+  set block [ord::get_db_block]
+  lassign [$gate getLocation] gate_x gate_y
+  set centres {}
+  set nearest 0
+  set best {}
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [expr {round($x / [llength $group])}]
+    set y [expr {round($y / [llength $group])}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest [llength $centres]
+    }
+    lappend centres [list $x $y]
+  }
+
+  set copies {}
+  set index -1
+  foreach group $groups centre $centres {
+    incr index
+    if {$index == $nearest} continue
+    set name [$gate getName]_group$index
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect [row_tap $copy $tap]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend copies $copy
+  }
+  return $copies
+}
+
 # Mean late arrival over up to count pins spread evenly through the list
 proc mean_arrival {iterms corner {count 48}} {
   set total [llength $iterms]

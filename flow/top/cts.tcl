@@ -49,6 +49,19 @@ set gates {}
 foreach tap $local_taps {
   set gates [concat $gates [dict get [tree_loads $tap] gates]]
 }
+
+# A gate over widely spread registers is copied for each group of them. Each
+# copy is fed from the tap of its own row of the die on the gate's side.
+foreach gate $gates {
+  set registers [dict get [tree_loads [gated_net $gate]] registers]
+  set groups [register_groups $registers $gate_group_span]
+  if {[llength $groups] < 2} continue
+  set tap [tap_of_net [[$gate findITerm CLK] getNet] $local_taps]
+  set copies [split_gate $gate $groups $tap]
+  set gates [concat $gates $copies]
+  puts [format "cts: gate %-40s %4d registers in %d groups" [$gate getName] \
+    [llength $registers] [llength $groups]]
+}
 set gated_nets [lmap gate $gates { gated_net $gate }]
 
 # Each clock gate stands at the centre of its registers, so that the tree

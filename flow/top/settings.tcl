@@ -203,6 +203,12 @@ set cts_max_skew        30
 set cts_cluster_size    24
 set cts_cluster_span    40
 
+# A clock gate whose registers spread further than this on either axis (um)
+# is copied once for each group of them. The placer spread the upper kernel
+# row register over 195 um of the spine, and the tree behind its one gate
+# came in 64 ps after the target (run record release-6).
+set gate_group_span     100
+
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
