@@ -43,6 +43,7 @@ step equiv        make equiv THREADS=$THREADS
 step port-budgets make check-port-budgets THREADS=$THREADS
 step layout-part  make part-layout THREADS=$THREADS
 step layout-top   make top-layout THREADS=$THREADS
+step equiv-layout make equiv-layout equiv-layout-fault THREADS=$THREADS
 
 # ----------------------------------------------------------------------------
 # Constraints, floorplan, scan and slack of the layouts
