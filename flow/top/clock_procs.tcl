@@ -489,6 +489,21 @@ proc row_tap {inst tap} {
   $block findNet clock_local_${row}_$side
 }
 
+# Local tap whose driver stands nearest the instance
+proc nearest_tap {inst taps} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach tap $taps {
+    lassign [[net_driver $tap] getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Tap of the register clocked most often among those given
 proc register_tap {registers taps} {
   set leaves {}

@@ -120,11 +120,13 @@ puts [format "cts: target arrival of the top's registers %.1f ps at SS" $target]
 # ----------------------------------------------------------------------------
 
 # A gated branch lags by its gate and its own tree. Each gate therefore takes
-# its clock from its tap ahead of the tap's delay chain, and buffers behind
-# the gate bring its registers up to the target.
+# its clock from the nearest tap, ahead of the tap's delay chain, and buffers
+# behind the gate bring its registers up to the target. The tap that the
+# placer gave a gate can stand in the other row of the die: the output
+# CORDIC's gate stood 180 um below its upper tap (run record clock-1).
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
-  set tap [tap_of_net [$clock_pin getNet] $local_taps]
+  set tap [nearest_tap $gate $local_taps]
   $clock_pin disconnect
   $clock_pin connect $tap
 }

@@ -45,15 +45,12 @@ file delete -force $report_dir/6_3_eco_congestion.rpt {*}[glob -nocomplain $repo
 # Clock gate feeds
 # ----------------------------------------------------------------------------
 
-# The clock tree stage moves each clock gate to the centre of its registers
-# and leaves it on the tap that the placer gave it. A gate that then stands
-# in the other row of the die is fed here from that row's tap on the same
-# side: the output CORDIC's gate stood 180 um below its upper tap, and its
-# 785 registers came in last. The old tap loses the long wire and comes in
-# early, so every tree on a changed tap is brought back to the target by
-# delay buffers at the end of its chain, as at the clock tree stage. Moved at
-# the clock tree stage itself, the gate changed the kernel channel's global
-# route enough to leave an edge over capacity.
+# The clock tree stage feeds each clock gate from its nearest tap. A gate
+# that the later repairs left in the other row of the die from its tap is fed
+# here from that row's tap on the same side, and every tree on a changed tap
+# is brought back to the target by delay buffers at the end of its chain, as
+# at the clock tree stage. The output CORDIC's gate was moved here in release
+# 1.2, when the clock tree stage kept the placer's tap (run record clock-1).
 estimate_parasitics -placement
 partition_timing
 set local_taps [local_tap_nets]

@@ -148,6 +148,12 @@ foreach net [list $trunk $bar $lower_bar $upper_bar] {
 }
 set_routing_layers -signal $signal_layers -clock $htree_layers
 
+# The clock layer range alone left the vertical bar on M5 beside the kernel
+# channel's signals, where sign-off read its upper half 18 ps slower than its
+# lower half (run record release-7). The tree's own nets are also given its
+# layers by name, which the router keeps to where the channel leaves room.
+set_net_routing -layers $htree_layers [lmap net [list $trunk $bar $lower_bar $upper_bar] { $net getName }]
+
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------

@@ -108,6 +108,19 @@ odb::dbObstruction_destroy $channel_keepout
 # channel's M5 straps, and the top's drop rose to 2.8%.
 source flow/top/channel.tcl
 lassign [kernel_channel_box] channel_x1 channel_y1 channel_x2 channel_y2
+
+# The H-tree's vertical bar runs up the middle of the channel on M7 under its
+# wide rule, which needs about five free tracks. With every fifth track
+# reserved it found none and ran on M5 among the channel's signals (run
+# record release-7), so no M7 track is reserved near the partitions' mean
+# clock pin x, where the bar stands.
+set clock_pin_xs [lmap inst [instances_of_master $partition_master] {
+  lassign [[$inst findITerm $partition_clock_pin] getAvgXY] found x y
+  set x
+}]
+set htree_x [expr {[tcl::mathop::+ {*}$clock_pin_xs] / double([llength $clock_pin_xs])}]
+set corridor [expr {round($htree_corridor * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+
 set reserved 0
 foreach layer_name $channel_reserve_layers {
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -134,6 +147,7 @@ foreach layer_name $channel_reserve_layers {
       }
     }
     if {$covered} continue
+    if {$layer_name eq $htree_bar_layer && abs($x - $htree_x) < $corridor} continue
     incr index
     if {int($index * $channel_reserve) == int(($index - 1) * $channel_reserve)} continue
     odb::dbObstruction_create $block $layer \

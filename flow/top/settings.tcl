@@ -54,6 +54,9 @@ set kernel_orients     {MY R0}
 # incremental route of the ECO stage (run record kernel-1).
 set channel_reserve        0.20
 set channel_reserve_layers {M5 M7}
+# Half-width of the H-tree bar's corridor, free of reserved tracks (um)
+set htree_corridor         1.0
+set htree_bar_layer        M7
 
 # Sites of padding on each side of the kernel server's cells
 set kernel_cells           u_kernel.*
