@@ -74,6 +74,8 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | release-6  | hge_top d097392     | signoff  | +14.9     | 0        | +8.2   | 0         | 0    | 4,856        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| clock-2    | hge_top b463236     | partial  | +6.5      | 0        | +7.5   | 0         | 0    | 4,819        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -121,6 +123,9 @@ The records are:
   row, three attempts; SIGNOFF PASS at both levels on commit d097392 with the
   skew over both levels missed (126.4 ps), the channel tables of each global
   route and the partition's release run.
+* `clock-2 <clock-2.rst>`_: copies of the kernel row registers' clock gates,
+  which meet the skew, and the H-tree bar's upper half, which sign-off read
+  late until the bar had an M7 corridor and the gates their nearest taps.
 
 ``signoff.csv`` holds the main figures of each level's last whole run of the
 landed flow, as the sign-off command writes them with ``--record``; they are
