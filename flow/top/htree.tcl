@@ -148,11 +148,31 @@ foreach net [list $trunk $bar $lower_bar $upper_bar] {
 }
 set_routing_layers -signal $signal_layers -clock $htree_layers
 
-# The clock layer range alone left the vertical bar on M5 beside the kernel
-# channel's signals, where sign-off read its upper half 18 ps slower than its
-# lower half (run record release-7). The tree's own nets are also given its
-# layers by name, which the router keeps to where the channel leaves room.
-set_net_routing -layers $htree_layers [lmap net [list $trunk $bar $lower_bar $upper_bar] { $net getName }]
+set tree_names [lmap net [list $trunk $bar $lower_bar $upper_bar] { $net getName }]
+set_net_routing -layers $htree_layers $tree_names
+
+# ----------------------------------------------------------------------------
+# Tree routes
+# ----------------------------------------------------------------------------
+
+# The tree's nets are routed here alone, with every other net held as
+# special, so that the trunk and the bar take M7 up the kernel channel. The
+# routers of the later stages keep these wires and route the rest around
+# them. Routed together with the channel's signals, the bar ran on M5 for
+# 100 um or more, where sign-off read its upper half 18 ps slower than its
+# lower half (run record clock-2). The M1 pin access of this route can
+# conflict with pins of the held nets; the route stage mends it.
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $tree_names} continue
+  $net setSpecial
+  lappend held $net
+}
+global_route -allow_congestion
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
 
 # ----------------------------------------------------------------------------
 # Legal placement
