@@ -791,14 +791,25 @@ pin and of the four partition clock pins from the database, places its
 buffers in the spine and routes on M7 (vertical) and M6 (horizontal) with
 double width and double spacing. It reports the arrival at every tap. The
 trunk runs from the south clock pin up the spine to the H center at
-(194.7, 164.8). The H bar runs on M7 at x = 194.7 from y = 80 to y = 250, in the
+(194.7, 164.8). The H bar runs at x = 194.7 from y = 80 to y = 250, in the
 channel of the kernel block, and two M6 bars at y = 80 and y = 250 end at the
-four partition clock pins. The top's own flops and SRAMs hang on local trees
+four partition clock pins. The H-tree stage routes the tree's four nets by
+themselves, before any other net, and the later routers keep their wires.
+No M7 track of the channel's reserve lies within 1 um of the bar, so that
+the bar's wide rule finds room there. In run release-7 the trunk ran
+164.7 um of its 165 um on M7 and the bar 169.7 um of its 170 um. The top's own flops and SRAMs hang on local trees
 below taps on these bars, delayed to match the partitions' sinks. Each clock
 gate stands at the centre of its registers and takes its clock ahead of its
-tap's delay chain, from the tap of the die's row where it stands. The output
-CORDIC's gate, whose 785 registers lie mostly below the kernel block, is
-moved onto the lower tap by the ECO stage (run record clock-1).
+tap's delay chain, from the nearest tap. The output CORDIC's gate, whose 785
+registers lie mostly below the kernel block, therefore takes the lower tap
+(run record clock-1). A gate whose
+registers spread more than 100 um on either axis gets a copy for each group
+of them, cut at the widest gap, so that no gated tree spans the spine. The
+placer spreads each kernel row register over most of the spine's height,
+because the far row's data can cross the channel on either side of it, and
+one gate for all 256 registers came in 64 ps after the other sinks (run
+record release-6). In run release-7 the lower row's registers stand on four
+gates and the upper row's on three.
 
 The clock budgets at SS are given in the following table, beside the
 figures measured flat over both levels at SS and FF in run release-5

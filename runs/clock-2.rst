@@ -5,8 +5,8 @@ clock-2: copies of the kernel row gates and the H bar's upper half
 Run release-6 missed the skew over both levels by 6.4 ps (126.4 ps against
 120 at SS), from the partition's transfer-table SRAM clock (424.6 ps) to the
 upper kernel row register ``g_row[1].data[32]`` (551.0 ps). This record
-gives the cause, the two changes of commits ba9065b and b463236, and the
-runs that decided them. Every run started from release-6's netlists and
+gives the cause, the three changes of commits ba9065b, b463236 and 4760fc7,
+and the runs that decided them. Every run started from release-6's netlists and
 partition views and ran the top at four threads. Sign-off figures come from
 ``signoff run --only`` on the run's final DEF, the own clock targets and
 flat timing from ``make clock-targets flat-timing`` on those parasitics.
@@ -66,7 +66,12 @@ The second change keeps the reserve off M7 within 1 um of the bar's x,
 gives the tree's own nets their layers (M6 and M7) by name, and feeds every
 clock gate from its nearest tap at the clock tree stage. The last part is
 the case of run record clock-1 (the output CORDIC's gate moved at the
-clock tree stage), which is now the flow itself.
+clock tree stage), which is now the flow itself. The router still left the
+bar 100.7 um on M5, because the channel's signals took the corridor's M7
+tracks first. The third change routes the tree's four nets at the H-tree
+stage by themselves, with every other net held as special, and the later
+routers keep those wires: the trunk then runs 164.7 um of 165 um and the
+bar 169.7 um of 170 um on M7.
 
 3 Runs
 ======
@@ -88,27 +93,33 @@ Gate copies, tree nets' layers                     80.1 80.3 80.1 80.4      +17.
 Gate copies, tree nets' layers, nearest tap        79.7 79.8 79.8           +15.5 / +8.9   83.1         not run
 Gate copies, layers, bar corridor                  80.0 79.4, ECO stopped   n/a            n/a          n/a
 Gate copies, layers, bar corridor, nearest tap     80.0 80.6 80.9           +16.2 / +7.7   69.7         +6.5 / +7.5, 88.2
+Same, tree's nets routed first                     80.1 78.9 78.9           +21.4 / +8.2   82.3         +25.9 / +8.0, 83.6
 =================================================  =======================  =============  ===========  ========================
 
 The run without the nearest tap stopped in the ECO stage, where moving the
 lower partitions' port gates onto their row's taps left one gcell edge a
-track over capacity. A length limit on the tree's nets, set at every routing stage,
-changed nothing in the last row's result (same DEF checksums), so it was
-left out.
+track over capacity. A length limit on the tree's nets, set at every
+routing stage, changed nothing in the sixth row's result (same DEF
+checksum), so it was left out.
 
-The last row is commit b463236. Its other figures: partition taps within
-11.1 ps at SS (u_part2 and u_part3 11 ps after the lower pair), insertion
-517.9 ps at most, and flat timing across both levels +1.4 ps setup at SS and
-+10.2 ps hold at FF. Its worst flat setup path is the phase output
-``m_axis_tdata[4]`` from ``u_out``, clocked from the upper row's tap.
+The sixth row is commit b463236. Sign-off read its partition taps 11.1 ps
+apart at SS (u_part2 and u_part3 after the lower pair), and flat timing
+across both levels gave +1.4 ps setup at SS, on the phase output
+``m_axis_tdata[4]`` from ``u_out``, which is clocked from the upper row's
+tap.
 
-4 Not fixed
-===========
+The last row is commit 4760fc7, whose final DEF the make signoff run of
+release-7 reproduced. Its other figures: partition taps within 2.4 ps at SS,
+insertion 486.2 ps at most, flat timing across both levels +19.6 ps setup at
+SS and +10.2 ps hold at FF, SLVT 11.9% of the top's cells and hold buffers
+1.6% of its cell area. The route stage's detailed route ends with no
+violation; the H-tree stage's own route of the four nets leaves 92 on M1,
+at pins of the held nets, which the route stage mends.
 
-The bar still runs about 100 um on M5: the channel's signals take the
-corridor's M7 tracks before the bar, and the router keeps the tree's layers
-only where it finds room. Sign-off reads the upper row's clock about 11 ps
-after the lower's (taps spread 11.1 ps, release-6 3.2 ps), which costs the
-flat setup margin on the phase outputs 13 ps against release-6 (+14.6 ps)
-and the top's own setup 8.4 ps. A bar routed on M7 alone, ahead of the
-channel's signals, is the fix to try next.
+4 Not checked
+=============
+
+Only the last two rows were timed by sign-off, and only its parasitics,
+slack, clocks, electrical and routing checks (the sixth row without
+routing). The equivalence, structure, crossings and RTL checks were run on
+the second row, whose gate copies are those of the others.

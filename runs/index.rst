@@ -76,6 +76,8 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | clock-2    | hge_top b463236     | partial  | +6.5      | 0        | +7.5   | 0         | 0    | 4,819        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| clock-2    | hge_top 4760fc7     | partial  | +25.9     | 0        | +8.0   | 0         | 0    | 4,830        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -125,7 +127,7 @@ The records are:
   route and the partition's release run.
 * `clock-2 <clock-2.rst>`_: copies of the kernel row registers' clock gates,
   which meet the skew, and the H-tree bar's upper half, which sign-off read
-  late until the bar had an M7 corridor and the gates their nearest taps.
+  late until the tree's nets were routed first, on M7.
 
 ``signoff.csv`` holds the main figures of each level's last whole run of the
 landed flow, as the sign-off command writes them with ``--record``; they are
