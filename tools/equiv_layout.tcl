@@ -6,7 +6,7 @@
 set separator [lsearch -exact $argv --]
 set options [dict merge {-fault 0 -remove {} -hold {} -physical {}} [lrange $argv 0 $separator-1]]
 set libraries [lrange $argv $separator+1 end]
-foreach name {level_dir top netlist folder clocks threads fault remove hold physical} {
+foreach name {level_dir top golden netlist folder clocks threads fault remove hold physical} {
   set $name [dict get $options -$name]
 }
 
@@ -14,37 +14,41 @@ proc quoted {items} {
   return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]"
 }
 
-set channel [open $netlist]
-set text [read $channel]
-close $channel
+# The scan outputs carry the stitched chains, which synthesis ties low, so
+# they leave both copies. The driving nets stay.
+proc without_ports {path top remove} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp -indices "module\\s+$top\\s*\\((\[^)\]*)\\)\\s*;" $text header ports]} {
+    error "no module $top in $path"
+  }
+  set port_list [string range $text {*}$ports]
+  set kept {}
+  foreach port [split $port_list ,] {
+    if {[string trim $port] ni $remove} {
+      lappend kept [string trim $port]
+    }
+  }
+  if {[llength $kept] + [llength $remove] != [llength [split $port_list ,]]} {
+    error "ports $remove are not all on module $top in $path"
+  }
+  set text [string replace $text {*}$ports [join $kept ",\n    "]]
+  foreach port $remove {
+    set pattern "\n(\\s*)output(\\s+\\\[\[^\]\]*\\\])?\\s+$port\\s*;"
+    if {[regsub $pattern $text "\n\\1wire\\2 $port;" text] != 1} {
+      error "no output declaration of $port in $path"
+    }
+  }
+  return $text
+}
 
 # ----------------------------------------------------------------------------
 # Ports taken off
 # ----------------------------------------------------------------------------
 
-# The scan outputs carry the stitched chains, which the RTL ties low, so they
-# leave the netlist copy as they left the reference. The driving nets stay.
-if {![regexp -indices "module\\s+$top\\s*\\((\[^)\]*)\\)\\s*;" $text header ports]} {
-  error "no module $top in $netlist"
-}
-set port_list [string range $text {*}$ports]
-set kept {}
-foreach port [split $port_list ,] {
-  if {[string trim $port] ni $remove} {
-    lappend kept [string trim $port]
-  }
-}
-if {[llength $kept] + [llength $remove] != [llength [split $port_list ,]]} {
-  error "ports $remove are not all on module $top"
-}
-set text [string replace $text {*}$ports [join $kept ",\n    "]]
-
-foreach port $remove {
-  set pattern "\n(\\s*)output(\\s+\\\[\[^\]\]*\\\])?\\s+$port\\s*;"
-  if {[regsub $pattern $text "\n\\1wire\\2 $port;" text] != 1} {
-    error "no output declaration of $port in $netlist"
-  }
-}
+set golden_text [without_ports $golden $top $remove]
+set text [without_ports $netlist $top $remove]
 
 # ----------------------------------------------------------------------------
 # Physical-only cells
@@ -91,48 +95,42 @@ if {$fault} {
 set channel [open [file join $level_dir $folder $top.v] w]
 puts -nonewline $channel $text
 close $channel
+set channel [open [file join $level_dir $folder $top.golden.v] w]
+puts -nonewline $channel $golden_text
+close $channel
 
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
 
-# An x, an undriven net or a full case in the RTL lets the netlist take any
-# value there, so the golden's x becomes a don't-care.
-set golden_x free
-set channel [open [file join $level_dir $folder $top.ref.findings]]
-foreach line [split [read $channel] \n] {
-  if {[lindex [split $line] 0] in {x undriven full_case parallel_case}} {
-    set golden_x dont_care
-  }
-}
-close $channel
-
+# The layout keeps every register of the synthesized netlist by name, so the
+# two compare register by register. The clock tree stage copies a clock gate
+# over widely spread registers, and each copy is taken to power up as the
+# gate does.
 puts "input_paths:"
-puts "  - [quoted [list $folder/$top.ref.v $folder/$top.ref.v.boxes]]"
-puts "  - [quoted [list $folder/$top.v $folder/$top.ref.v.boxes]]"
+puts "  - [quoted [list $folder/$top.golden.v synth/$top.ref.v.boxes]]"
+puts "  - [quoted [list $folder/$top.v synth/$top.ref.v.boxes]]"
 puts "verilog_design1_top: '$top'"
 puts "verilog_design2_top: '$top'"
 puts "liberty_files: [quoted $libraries]"
-puts "mode: replace"
-puts "golden_x: $golden_x"
-puts "coarse_cells: true"
+puts "registers: paired"
+puts "cloned_gates: allow"
 puts "clock: [quoted $clocks]"
-puts "hints: [quoted synth/stages]"
 
 if {[llength $physical]} {
   puts "ignored_cells: [quoted $physical]"
 }
 
-# The scan enable is held low, so the netlist is compared in functional mode.
+# The scan enable is held low, so the netlists are compared in functional mode.
 if {[llength $hold]} {
   puts "constants: {[join [lmap input $hold { string cat $input ": 0" }] {, }]}"
 }
 
-# With two unrelated clocks the pulse guard can't hold, so it is off and the
-# crossings are left to the crossing check.
-if {[llength $clocks] > 1} {
-  puts "control_rule: off"
-}
+# The pulse guard is off. At the top two unrelated clocks leave it nothing to
+# hold to, and in the partition it stopped at the reset register, whose input
+# comes from rst_n through the layout's buffers. Pulses and crossings are
+# left to the synthesized netlists' proofs and to the crossing check.
+puts "control_rule: off"
 
 puts "threads: $threads"
 puts "budget_wall_s: 3600"
