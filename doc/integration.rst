@@ -14,8 +14,8 @@ display pipeline and is configured over APB. Its ports and registers are
 given in the Chachalaca-HGE interface, and its structure in the
 Chachalaca-HGE specification.
 
-Both levels give SIGNOFF PASS in run release-2 (commit 6378857); the items
-still open are listed in section 13. The figures measured on the last
+Both levels give SIGNOFF PASS in run release-7 (commit 4760fc7), which is
+release 1.3. The items still open are listed in section 13. The figures measured on the last
 sign-off run of each level stand in section 12, which is generated from that
 run's reports.
 
@@ -475,10 +475,11 @@ block's sign-off.
 +--------------------------------+--------------------------------------------------------------+
 | Item                           | State                                                        |
 +================================+==============================================================+
-| Kernel channel routing margin  | The top's global route through the kernel channel stands at  |
-|                                | its derated capacity. A change of the spine's cells ahead of |
-|                                | the route stage can leave a gcell edge over it, and the      |
-|                                | stage then stops                                             |
+| Kernel channel routing margin  | The kernel channel's busiest row uses 80% of its derated     |
+|                                | tracks, with a fifth of its M5 and M7 tracks held free. The  |
+|                                | margin is an average over a row: some changes of the spine's |
+|                                | cells ahead of the route stage left one gcell edge a track   |
+|                                | over, and the stage then stops                               |
 +--------------------------------+--------------------------------------------------------------+
 | Mirrored placement             | Only R0 has been checked. A mirrored second instance needs   |
 |                                | its own bump plan and IR run                                 |

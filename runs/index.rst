@@ -78,6 +78,10 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | clock-2    | hge_top 4760fc7     | partial  | +25.9     | 0        | +8.0   | 0         | 0    | 4,830        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-7  | hge_part 4760fc7    | signoff  | +19.7     | 0        | +16.3  | 0         | 0    | 8,493        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-7  | hge_top 4760fc7     | signoff  | +25.9     | 0        | +8.0   | 0         | 0    | 4,830        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -128,7 +132,10 @@ The records are:
 * `clock-2 <clock-2.rst>`_: copies of the kernel row registers' clock gates,
   which meet the skew, and the H-tree bar's upper half, which sign-off read
   late until the tree's nets were routed first, on M7.
+* `release-7 <release-7.rst>`_: make signoff on commit 4760fc7, SIGNOFF PASS
+  at both levels and every own step passed, the channel tables, the release
+  runs and CI, the figures of release 1.3.
 
 ``signoff.csv`` holds the main figures of each level's last whole run of the
 landed flow, as the sign-off command writes them with ``--record``; they are
-those of release-6.
+those of release-7.

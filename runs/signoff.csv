@@ -17,17 +17,17 @@ hge_top,bench_points_per_tile,270
 hge_top,bench_sink14_interval_cycles,9278
 hge_top,bench_slow_sink_interval_cycles,8205
 hge_top,bench_tile_interval_cycles,8205
-hge_top,cell_area_um2,4856.29
+hge_top,cell_area_um2,4830.19
 hge_top,core_area_um2,29676.2
 hge_top,die_area_um2,128372
 hge_top,excepted_endpoints,2412
 hge_top,exceptions,12
-hge_top,hold_slack_ns,0.008226
+hge_top,hold_slack_ns,0.008038
 hge_top,max_delays_ns,0.714
 hge_top,multicycles,3
 hge_top,period_ns,0.714
-hge_top,power_mw,301.902
-hge_top,setup_slack_ns,0.014908
+hge_top,power_mw,302.205
+hge_top,setup_slack_ns,0.025863
 hge_top,synth_cells,24201
-hge_top,timed_endpoints,31640
-hge_top,wire_length_um,489472
+hge_top,timed_endpoints,31650
+hge_top,wire_length_um,486258

@@ -1,0 +1,192 @@
+===========================================================
+release-7: make signoff with the kernel row gates copied
+===========================================================
+
+Release-7 is ``make signoff SIGNOFF_FLAGS=--record THREADS=4
+RUN_NAME=release-7`` on a fresh clone of commit 4760fc7 with ``build/`` a
+link to an empty folder. It carries the changes of run record clock-2 (the
+kernel row gates copied for each group of their registers, the gates fed
+from their nearest taps and the H-tree's nets routed first on M7) on the RTL
+of release-6. It is the run of release 1.3.
+
+1 Verdict
+=========
+
+The run took 1 h 54 min (6,837 s), and its largest single process held
+8.8 GB. A CI run went alongside for half an hour. Every step passed:
+
+.. code-block:: text
+
+   signoff: PASS synth (31 s)
+   signoff: PASS equiv (20 s)
+   signoff: PASS layout (275 s)
+   signoff: PASS handoff (487 s)
+   signoff: PASS bumps (0 s)
+   signoff: PASS signoff-part (1421 s)
+   signoff: PASS partition-load (0 s)
+   signoff: PASS signoff-top (3599 s)
+   signoff: PASS floorplan (16 s)
+   signoff: PASS scan (7 s)
+   signoff: PASS xcheck (0 s)
+   signoff: PASS proofs-part (89 s)
+   signoff: PASS proofs-top (207 s)
+   signoff: PASS kernel-proofs (407 s)
+   signoff: PASS kernel-proof-faults (20 s)
+   signoff: PASS power-mutants (22 s)
+   signoff: PASS flat-timing (27 s)
+   signoff: PASS clock-targets (23 s)
+   signoff: PASS htree (22 s)
+   signoff: PASS partition-ir (34 s)
+   signoff: PASS partition-ir-bad-load (42 s)
+   signoff: PASS port-budgets (36 s)
+   signoff: PASS views-timing (51 s)
+   signoff: PASS figures (1 s)
+   signoff: PASS layout-reports (0 s)
+   signoff: SIGNED OFF, 25 passed
+
+The sign-off command's verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS hge_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS hge_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+The lock check was not applicable because the clone stands outside the
+folder that holds the locked limits; ``signoff lock`` in the working
+checkout gives LOCK PASS. The top's final DEF equals by checksum that of the
+last run of record clock-2. The partition's DEF, netlist, LEF and timing
+views equal release-6's; its GDS differs only in the date fields of its
+records.
+
+The clock targets now pass:
+
+.. code-block:: text
+
+   PASS insertion delay        slow max 486.2 ps (limit 640) at u_kernel.access_data[4]$_SDFFE_PP0P_/CLK, 46977 sinks
+   PASS skew                   slow 83.6 ps (limit 120) from u_part1/u_tf.g_table[0].u_table.u_mem/clk (402.7) to u_kernel.access_data[4]$_SDFFE_PP0P_/CLK (486.2)
+   PASS partition taps         slow spread 2.4 ps (limit 15): u_part0 230.9, u_part1 230.4, u_part2 232.8, u_part3 232.7
+
+2 Kernel channel
+================
+
+Each table gives rows of the channel's report at a stage, as the flow
+writes it (``reports/6_*_channel.rpt``): the nets and wires that cross the
+row on M3, M5 and M7 between the two macro columns, the derated vertical
+tracks there (reserved tracks included, since they are free) and the use.
+The busiest row is marked. The reserve holds 89 tracks, six fewer than in
+release-6, because none is taken within 1 um of the H bar. Every global
+route ended with no gcell edge over derated capacity. At the grt stage's
+last global route:
+
+========  =====  =====  ======  ========  =====
+Row y um  Nets   Wires  Tracks  Reserved  Use %
+========  =====  =====  ======  ========  =====
+79.80       384    384     671        89   57.2
+95.19       420    420     671        89   62.6
+104.88      467    467     671        89   69.6
+112.86      488    488     669        89   72.9
+124.83      501    501     671        89   74.6
+140.22      498    499     671        89   74.3
+155.04      506    506     671        89   75.4
+164.73      499    499     671        89   74.3
+172.14      525    525     671        89   78.2
+185.25      500    501     671        89   74.6
+200.07      499    500     670        89   74.6
+206.34      538    538     671        89   80.1 *
+220.02      481    481     671        89   71.6
+234.84      414    414     671        89   61.7
+250.23      346    346     671        89   51.5
+========  =====  =====  ======  ========  =====
+
+At the route stage's global route, ahead of detailed routing:
+
+========  =====  =====  ======  ========  =====
+Row y um  Nets   Wires  Tracks  Reserved  Use %
+========  =====  =====  ======  ========  =====
+79.80       380    380     671        89   56.6
+95.19       413    413     671        89   61.5
+104.88      461    461     671        89   68.7
+112.86      486    486     669        89   72.6
+124.83      494    494     671        89   73.6
+140.22      510    510     671        89   76.0
+155.04      508    508     671        89   75.7
+164.73      503    503     671        89   74.9
+172.14      529    529     671        89   78.8
+185.25      503    504     671        89   75.1
+200.07      498    499     670        89   74.5
+206.34      529    530     671        89   78.9 *
+220.02      481    481     671        89   71.6
+234.84      415    415     671        89   61.8
+250.23      342    342     671        89   50.9
+========  =====  =====  ======  ========  =====
+
+The ECO stage moved no clock gate, and its incremental global route left
+the busiest row at 78.9%. Its first round found setup +22.3 ps and hold
++8.2 ps on its own extraction, so it repaired nothing. The output CORDIC's
+gate is fed from its nearest tap by the clock tree stage itself, which is
+the case of run record clock-1; this run is therefore also that case's
+route.
+
+3 Figures
+=========
+
+The run's figures against release-6 and release-5 are given in the
+following table.
+
+==============================  ================  ================  ================
+Figure                          release-5         release-6         release-7
+==============================  ================  ================  ================
+Top die area                    130,348 um2       128,372 um2       128,372 um2
+Top setup slack, SS             +16.2 ps          +14.9 ps          +25.9 ps
+Top hold slack, FF              +9.6 ps           +8.2 ps           +8.0 ps
+Partition setup / hold          +19.7 / +16.3 ps  +19.7 / +16.3 ps  +19.7 / +16.3 ps
+Flat setup, SS                  +16.2 ps          +14.6 ps          +19.6 ps
+Flat hold, FF                   +8.0 ps           +8.6 ps           +10.2 ps
+Skew over both levels, SS       86.9 ps           126.4 ps          83.6 ps
+Insertion delay, SS             512.6 ps          551.0 ps          486.2 ps
+Partition taps, SS              2.2 ps            3.2 ps            2.4 ps
+Port-path hold margin, FF       84.1 ps           81.4 ps           77.5 ps
+Hold buffers, top / partition   2.7 / 4.7%        2.4 / 4.7%        1.6 / 4.7%
+SLVT cells, top / partition     7.4 / 13.7%       11.0 / 13.7%      11.9 / 13.7%
+Top synthesized cells           24,517            24,201            24,201
+Top cell area                   4,581 um2         4,856 um2         4,830 um2
+Top power, TT workload          302.3 mW          301.9 mW          302.2 mW
+Top IR drop (sign-off)          1.02%             1.25%             1.25%
+Channel's busiest row, route    97.6%             79.2%             78.9%
+Gcell edges over capacity       0                 0                 0
+==============================  ================  ================  ================
+
+Every margin of release-5 is kept: flat setup gains 3.4 ps, flat hold
+2.2 ps, and the partition's hold is unchanged. The top's hold slack is
+0.2 ps below release-6's. The worst top-register-to-partition-register path
+is +103.5 ps at SS setup and +96.5 ps at FF hold. The project's own model of
+the top grid reads 0.50% VDD and 0.52% VSS at the partitions' pins, with
+90% of its spine cells within 0.60 and 0.68 mV of the sign-off command.
+
+The mutation check of the top gives 90%, with the survivors of release-6:
+2, 12 and 100 (proven), 20 (reset bypass, test mode only) and 98 and 99,
+which the power intent checks catch only outside the check's flattened
+model (``make power-mutants``).
+
+4 Release runs and CI
+=====================
+
+The partition's ``signoff run signoff/hge_part.toml --release`` and the
+top's ``signoff run signoff/hge_top.toml --release`` ran on this run's clone
+and build, one after the other, each with its own ``--out``.
+
+CI (``.ci/run`` with an empty ``HOME``) passed its 19 steps on commit
+a81acc4 in 1,892 s. That commit adds to the run's commit only the
+equivalence of the layout netlists (``make equiv-layout``), which compares
+each level's last layout netlist with its synthesized netlist register by
+register. Compared with the RTL directly, the top's netlist with the gate
+copies gave no answer within 7 minutes, which failed the step on commit
+4760fc7.
+
+5 Not checked
+=============
+
+The layout equivalence step is a CI step and did not run inside this make
+signoff run; CI ran it on the netlists of its own layout, made by the same
+flow from the same netlists. The sign-off command's own equivalence and RTL
+checks passed on this run's routed top.
