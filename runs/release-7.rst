@@ -173,7 +173,36 @@ model (``make power-mutants``).
 
 The partition's ``signoff run signoff/hge_part.toml --release`` and the
 top's ``signoff run signoff/hge_top.toml --release`` ran on this run's clone
-and build, one after the other, each with its own ``--out``.
+and build, one after the other, each with its own ``--out``. A first start
+of the top's run overlapped the partition's and was stopped within a minute,
+before any check had ended; the top's run was started again once the
+partition's had ended. The partition's took about 27 min and gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1499 s
+         note: survivor 19 (all): rtl/lib/cg_icg.sv:12: u_cg_pass.test_en inverted at pin SE of u_cg_splat.u_icg
+         note: survivor 110 (control): rtl/part/part_tf.sv:277: ... in the logic of u_tf.busy
+   PASS  faults       2 of 2 items passed, 9 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS hge_part: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Both survivors are those of earlier releases, with their reasons in the
+design review (19 proven, 110 listed).
+
+The top's took 59 min and gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2777 s
+   PASS  drc          3 of 3 items passed, 3382 s
+   PASS  faults       4 of 4 items passed, 157 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hge_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+Its mutation survivors are 2, 12, 20, 98, 99 and 100, those of section 3.
+The sign-off command's release bars are met at both levels and every own
+step passed, so release 1.3 is declared from this run.
 
 CI (``.ci/run`` with an empty ``HOME``) passed its 19 steps on commit
 a81acc4 in 1,892 s. That commit adds to the run's commit only the
