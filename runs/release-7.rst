@@ -156,9 +156,16 @@ Channel's busiest row, route    97.6%             79.2%             78.9%
 Gcell edges over capacity       0                 0                 0
 ==============================  ================  ================  ================
 
-Every margin of release-5 is kept: flat setup gains 3.4 ps, flat hold
-2.2 ps, and the partition's hold is unchanged. The top's hold slack is
-0.2 ps below release-6's. The worst top-register-to-partition-register path
+The margins of release-5 that the release is held to are kept: flat setup
+gains 3.4 ps, flat hold 2.2 ps, and the partition's hold is unchanged. The
+top's hold slack is 0.2 ps below release-6's and 1.6 ps below release-5's.
+The worst port path's hold margin at FF falls 6.6 ps against release-5, to
++77.5 ps from ``u_part2/kr_row[0]`` to ``u_kernel.index_in[20]``. Every
+clock pair across the boundary moved in this run: the H-tree on M7 reaches
+the partition taps 25 ps sooner at SS (230.4 to 232.8 ps against 252.4 to
+255.6 ps), and the top's trees were balanced again to the partitions'
+sinks. The margin stays near twice the 40 ps that the plan asks of port
+paths. The worst top-register-to-partition-register path
 is +103.5 ps at SS setup and +96.5 ps at FF hold. The project's own model of
 the top grid reads 0.50% VDD and 0.52% VSS at the partitions' pins, with
 90% of its spine cells within 0.60 and 0.68 mV of the sign-off command.
