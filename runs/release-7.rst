@@ -73,10 +73,34 @@ Each table gives rows of the channel's report at a stage, as the flow
 writes it (``reports/6_*_channel.rpt``): the nets and wires that cross the
 row on M3, M5 and M7 between the two macro columns, the derated vertical
 tracks there (reserved tracks included, since they are free) and the use.
-The busiest row is marked. The reserve holds 89 tracks, six fewer than in
-release-6, because none is taken within 1 um of the H bar. Every global
-route ended with no gcell edge over derated capacity. At the grt stage's
-last global route:
+The busiest row is marked. In release-5 the channel was 19.5 um wide and
+held no reserve. Its rows at the route stage's global route were the
+following.
+
+========  =====  =====  ======  ========  =====
+Row y um  Nets   Wires  Tracks  Reserved  Use %
+========  =====  =====  ======  ========  =====
+79.80       478    480     970         0   49.5
+95.19       773    774     970         0   79.8
+104.88      854    855     970         0   88.1
+112.86      892    893     966         0   92.4
+124.83      938    939     970         0   96.8
+140.22      908    908     970         0   93.6
+155.04      923    925     970         0   95.3
+164.73      854    854     970         0   88.0
+172.14      947    947     970         0   97.6 *
+185.25      843    843     970         0   86.9
+200.07      746    747     968         0   77.2
+206.91      678    678     970         0   69.9
+220.02      600    601     970         0   61.9
+234.84      450    450     970         0   46.4
+250.23      247    247     970         0   25.5
+========  =====  =====  ======  ========  =====
+
+In release-7 the channel is 13.5 um wide. The reserve holds 89 tracks, six
+fewer than in release-6, because none is taken within 1 um of the H bar.
+Every global route ended with no gcell edge over derated capacity. At the
+grt stage's last global route:
 
 ========  =====  =====  ======  ========  =====
 Row y um  Nets   Wires  Tracks  Reserved  Use %
