@@ -236,7 +236,8 @@ The sign-off command's release bars are met at both levels and every own
 step passed, so release 1.3 is declared from this run.
 
 CI (``.ci/run`` with an empty ``HOME``) passed its 19 steps on commit
-a81acc4 in 1,892 s. That commit adds to the run's commit only the
+a81acc4 in 1,892 s, and again on commit 66a22b8, which declares the
+release, in 1,943 s. That commit adds to the run's commit only the
 equivalence of the layout netlists (``make equiv-layout``), which compares
 each level's last layout netlist with its synthesized netlist register by
 register. Compared with the RTL directly, the top's netlist with the gate
