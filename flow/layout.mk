@@ -42,5 +42,9 @@ top-last-def:
 
 layout: part-layout top-layout
 
-.PHONY: layout part-layout top-layout part-last-def top-last-def part-last-netlist top-last-netlist part-floorplan part-scan part-pdn part-place part-cts part-route part-gds part-abstract part-image part-early \
-        top-floorplan top-scan top-pdn top-place top-image top-early
+# Checksums of each level's final database, the base of a metal-only revision
+layout-checksums:
+	@sha256sum $(PART_LAST_DEF) $(PART_LAST_NETLIST) $(TOP_LAST_DEF) $(TOP_LAST_NETLIST)
+
+.PHONY: layout layout-checksums part-layout top-layout part-last-def top-last-def part-last-netlist top-last-netlist part-floorplan part-scan part-pdn part-place part-spares part-cts part-route part-gds part-abstract part-image part-early \
+        top-floorplan top-scan top-pdn top-place top-spares top-image top-early

@@ -54,7 +54,10 @@ $(PART_DIR)/4_place.png: $(call sig,flow/image.tcl) $(PART_DIR)/4_place.def
 	  $(OPENROAD) -no_init -gui -exit flow/image.tcl > $(PART_DIR)/image.log 2>&1 \
 	  || (tail -20 $(PART_DIR)/image.log; false)
 
-$(PART_DIR)/5_cts.odb: $(call sig,flow/part/cts.tcl) $(PART_DIR)/4_place.odb
+$(PART_DIR)/4_1_spares.odb: $(call sig,flow/part/spares.tcl flow/spares.tcl) $(PART_DIR)/4_place.odb
+	$(call part_stage,spares)
+
+$(PART_DIR)/5_cts.odb: $(call sig,flow/part/cts.tcl) $(PART_DIR)/4_1_spares.odb
 	$(call part_stage,cts)
 
 $(PART_DIR)/6_route.odb $(PART_DIR)/6_route.def $(PART_DIR)/6_route.v &: $(call sig,flow/part/route.tcl) \
@@ -78,6 +81,7 @@ part-floorplan: $(PART_DIR)/1_floorplan.odb
 part-scan:      $(PART_DIR)/2_scan.odb
 part-pdn:       $(PART_DIR)/3_pdn.odb
 part-place:     $(PART_DIR)/4_place.odb
+part-spares:    $(PART_DIR)/4_1_spares.odb
 part-cts:       $(PART_DIR)/5_cts.odb
 part-route:     $(PART_DIR)/6_route.odb
 part-gds:       $(PART_DIR)/hge_part.gds

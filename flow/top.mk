@@ -42,8 +42,11 @@ $(TOP_DIR)/4_place.png: $(call sig,flow/image.tcl) $(TOP_DIR)/4_place.def
 # The tree and routing stages time both corners in one session.
 TOP_CORNERS = $(call sig,flow/top/corners.tcl flow/top/clock_procs.tcl) $(PART_DIR)/hge_part_fast.lib
 
+$(TOP_DIR)/4_1_spares.odb: $(call sig,flow/top/spares.tcl flow/spares.tcl) $(TOP_DIR)/4_place.odb
+	$(call top_stage,spares)
+
 $(TOP_DIR)/5_1_htree.odb: $(call sig,flow/top/htree.tcl flow/top/corners.tcl flow/top/clock_procs.tcl) \
-                          $(TOP_DIR)/4_place.odb $(TOP_CORNERS)
+                          $(TOP_DIR)/4_1_spares.odb $(TOP_CORNERS)
 	$(call top_stage,htree)
 
 $(TOP_DIR)/5_cts.odb $(TOP_DIR)/5_cts.def &: $(call sig,flow/top/cts.tcl flow/top/channel.tcl flow/top/corners.tcl flow/top/clock_procs.tcl) \
@@ -117,6 +120,7 @@ top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-scan:      $(TOP_DIR)/2_scan.odb
 top-pdn:       $(TOP_DIR)/3_pdn.odb
 top-place:     $(TOP_DIR)/4_place.odb
+top-spares:    $(TOP_DIR)/4_1_spares.odb
 top-image:     $(TOP_DIR)/4_place.png
 top-htree:     $(TOP_DIR)/5_1_htree.odb
 top-cts:       $(TOP_DIR)/5_cts.odb

@@ -148,13 +148,56 @@ set slew_margin        10
 set cap_margin         10
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group: kind, master and count. A holding tie-low cell of the group takes
+# every input, at most spare_tie_fanout inputs a cell.
+set spare_prefix           spare_
+set spare_group {
+  inv    INVx2_ASAP7_75t_R    4
+  buf    BUFx4_ASAP7_75t_R    2
+  nand2  NAND2x1_ASAP7_75t_R  2
+  nor2   NOR2x1_ASAP7_75t_R   2
+  aoi22  AOI22x1_ASAP7_75t_R  1
+  oai22  OAI22x1_ASAP7_75t_R  1
+  xor2   XOR2x2_ASAP7_75t_R   1
+  ao22   AO22x1_ASAP7_75t_R   2
+  flop   SDFHx1_ASAP7_75t_R   2
+  tiehi  TIEHIx1_ASAP7_75t_R  1
+  tielo  TIELOx1_ASAP7_75t_R  1
+}
+set spare_tie_master       TIELOx1_ASAP7_75t_R
+set spare_tie_fanout       20
+set spare_tie_rise         0.27
+set spare_register_masters {SDFH* DFF*}
+set spare_groups           40
+
+# Every register has a free spare flop within spare_reach. Groups are aimed
+# at a smaller radius, because the search for free rows and legalization move
+# them by up to about 9 um.
+set spare_reach            40.0
+set spare_cover            28.0
+set spare_bin              5.0
+set spare_search           6.0
+
+# Blocks that get a group at the center of their registers
+set spare_blocks {
+  splat_control  {^u_point\.}                           1
+  bank_arbiters  {^u_xbar\.}                            1
+  pass_control   {^u_pass\.|^u_fft\..*(count|valid)}    1
+  port_registers {^[^.]+$}                              1
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_top_layer    M6
 set route_bottom_layer M2
-set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Fill of every threshold flavour, decaps first
+set fill_cells         {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
+                        FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 set extraction_rules   rcx_patterns.rules
 
 # ----------------------------------------------------------------------------

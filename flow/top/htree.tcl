@@ -8,7 +8,7 @@ source flow/procs.tcl
 source flow/top/clock_procs.tcl
 set_thread_count $thread_count
 
-read_db $result_dir/4_place.odb
+read_db $result_dir/4_1_spares.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_rc {
