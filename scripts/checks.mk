@@ -36,6 +36,43 @@ check-floorplan-top:
 	$(call floorplan_check,hge_top,$(TOP_CHECK_DEF))
 
 # ----------------------------------------------------------------------------
+# Spare cells of the final layouts
+# ----------------------------------------------------------------------------
+
+PART_SPARE_DEF   ?= $(or $(PART_LAST_DEF),$(BUILD)/hge_part/pnr/6_route.def)
+TOP_SPARE_DEF    ?= $(or $(TOP_LAST_DEF),$(BUILD)/hge_top/pnr/6_final.def)
+PART_SPARE_START ?= $(BUILD)/hge_part/pnr/4_1_spares.def
+TOP_SPARE_START  ?= $(BUILD)/hge_top/pnr/4_1_spares.def
+
+# Level, final DEF, the spare stage's DEF, the fault and the log's name
+define spare_check
+	mkdir -p $(CHECKS_DIR)
+	@LEVEL=$(1) DEF=$(2) START_DEF=$(3) FAULT=$(4) PART_LEF=$(PART_CHECK_LEF) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_spares.tcl \
+	  > $(CHECKS_DIR)/$(5).log 2>&1
+endef
+
+check-spares-part:
+	$(call spare_check,hge_part,$(PART_SPARE_DEF),$(PART_SPARE_START),none,spares_hge_part) \
+	  || status=$$?; grep -E '^(PASS|FAIL|SPARE|FIGURE)' $(CHECKS_DIR)/spares_hge_part.log \
+	  || tail -n 20 $(CHECKS_DIR)/spares_hge_part.log; exit $${status:-0}
+
+check-spares-top:
+	$(call spare_check,hge_top,$(TOP_SPARE_DEF),$(TOP_SPARE_START),none,spares_hge_top) \
+	  || status=$$?; grep -E '^(PASS|FAIL|SPARE|FIGURE)' $(CHECKS_DIR)/spares_hge_top.log \
+	  || tail -n 20 $(CHECKS_DIR)/spares_hge_top.log; exit $${status:-0}
+
+# The check must fail on a partition layout with its last group removed and
+# one input left floating, and name both faults.
+check-spares-fault:
+	$(call spare_check,hge_part,$(PART_SPARE_DEF),$(PART_SPARE_START),group_and_input,spares_fault) \
+	  && { echo "check_spares passed a damaged layout"; exit 1; } || true
+	@grep -E '^(PASS|FAIL|SPARE|fault)' $(CHECKS_DIR)/spares_fault.log
+	@grep -q '^FAIL  count .*missing' $(CHECKS_DIR)/spares_fault.log
+	@grep -q '^FAIL  ties .*floating' $(CHECKS_DIR)/spares_fault.log
+	@grep -q '^SPARE CHECK FAIL' $(CHECKS_DIR)/spares_fault.log
+
+# ----------------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------------
 
@@ -101,6 +138,6 @@ xcheck: $(CELL_MODELS)
 power-mutants: $(CELL_MODELS)
 	bash scripts/power_mutants.sh $(CHECKS_DIR)/power_mutants $(CELL_MODELS) $(SIM_TOP_COMMAND)
 
-.PHONY: check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top xcheck power-mutants
+.PHONY: check-spares-part check-spares-top check-spares-fault check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top xcheck power-mutants
 
 include tools/sim_checks.mk

@@ -52,6 +52,7 @@ step equiv-layout make equiv-layout equiv-layout-fault THREADS=$THREADS
 step early-part   signoff_step signoff/hge_part.toml $OUT/early-part --early "$(make -s part-last-def)"
 step early-top    signoff_step signoff/hge_top.toml  $OUT/early-top  --early "$(make -s top-last-def)"
 step floorplan    make check-floorplan-part check-floorplan-top THREADS=$THREADS
+step spares       make check-spares-part check-spares-top check-spares-fault THREADS=$THREADS
 step scan         make scan-sim-part scan-sim-top THREADS=$THREADS
 step layout-reports python3 scripts/layout_reports.py build/hge_part/pnr build/hge_top/pnr tb/pending
 

@@ -79,6 +79,7 @@ step equiv        make equiv THREADS="$THREADS"
 step layout       make layout top-gds top-abstract THREADS="$THREADS"
 step handoff      make handoff THREADS="$THREADS"
 step bumps        bump_sources_current
+step checksums    make -s layout-checksums
 
 # ----------------------------------------------------------------------------
 # Sign-off, partition first
@@ -94,6 +95,7 @@ step signoff-top  signoff_level signoff/hge_top.toml
 # ----------------------------------------------------------------------------
 
 step floorplan    make check-floorplan-part check-floorplan-top THREADS="$THREADS"
+step spares       make check-spares-part check-spares-top check-spares-fault THREADS="$THREADS"
 step scan         make scan-sim-part scan-sim-top THREADS="$THREADS" \
                     PART_SCAN_NETLIST="$(make -s part-last-netlist)" \
                     TOP_SCAN_NETLIST="$(make -s top-last-netlist)"

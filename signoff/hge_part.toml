@@ -100,3 +100,10 @@ name    = "negative_slack_unlisted"
 build   = "sed -i 's/^worst slack max .*/worst slack max -5.0/' build/hge_part/pnr/reports/*_timing.rpt"
 command = "python3 scripts/layout_reports.py build/hge_part/pnr signoff/pending"
 says    = "FAIL hge_part: setup slack -5.0"
+
+[[fault]]
+name    = "spare_resized"
+build   = "sed -i 's/spare_g05_inv_1 INVx2_ASAP7_75t_R/spare_g05_inv_1 INVx4_ASAP7_75t_R/' build/hge_part/pnr/6_route.def"
+command = "make -f scripts/checks.mk check-spares-part"
+says    = "SPARE CHECK FAIL"
+needs   = ["build/hge_part/pnr/6_route.def", "build/hge_part/pnr/4_1_spares.def"]
