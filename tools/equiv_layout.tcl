@@ -115,6 +115,11 @@ puts "verilog_design2_top: '$top'"
 puts "liberty_files: [quoted $libraries]"
 puts "registers: paired"
 puts "cloned_gates: allow"
+
+# Timing repair may rebuild a gate copy's enable logic apart from the
+# original's, and a copy with its own enable cone then has no partner as a
+# register. The gates are therefore compared as the enables that they are.
+puts "clock_gates: as_enables"
 puts "clock: [quoted $clocks]"
 
 if {[llength $physical]} {

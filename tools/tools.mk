@@ -139,15 +139,19 @@ equiv-layout-top: EQUIV_CLOCKS = clk pclk
 equiv-layout-top: LAYOUT_NETLIST = $(TOP_LAST_NETLIST)
 equiv-layout-top: $(BUILD)/hge_top/synth/hge_top.v $$(TOP_LAST_NETLIST)
 
-# The fault run damages a copy of the partition's netlist and passes only
-# when the checker finds the difference (exit 1). No answer or a refusal
-# fails. At the top the copies of the row gates have no partner by name, so a
-# difference found there ends without an answer.
-equiv-layout-fault: LEVEL = hge_part
-equiv-layout-fault: EQUIV_CLOCKS = clk
-equiv-layout-fault: LAYOUT_NETLIST = $(PART_LAST_NETLIST)
-equiv-layout-fault: FAULT = 1
-equiv-layout-fault: $(BUILD)/hge_part/synth/hge_part.v $$(PART_LAST_NETLIST)
+# The fault runs damage a copy of each level's netlist and pass only when the
+# checker finds the difference (exit 1). No answer or a refusal fails.
+equiv-layout-fault-part: LEVEL = hge_part
+equiv-layout-fault-part: EQUIV_CLOCKS = clk
+equiv-layout-fault-part: LAYOUT_NETLIST = $(PART_LAST_NETLIST)
+equiv-layout-fault-part: FAULT = 1
+equiv-layout-fault-part: $(BUILD)/hge_part/synth/hge_part.v $$(PART_LAST_NETLIST)
+
+equiv-layout-fault-top: LEVEL = hge_top
+equiv-layout-fault-top: EQUIV_CLOCKS = clk pclk
+equiv-layout-fault-top: LAYOUT_NETLIST = $(TOP_LAST_NETLIST)
+equiv-layout-fault-top: FAULT = 1
+equiv-layout-fault-top: $(BUILD)/hge_top/synth/hge_top.v $$(TOP_LAST_NETLIST)
 
 LAYOUT_EQUIV_DIR = $(BUILD)/$(LEVEL)/$(LAYOUT_EQUIV_FOLDER)
 LAYOUT_EQUIV_FOLDER = $(if $(FAULT),equiv_fault,equiv_layout)
@@ -169,7 +173,7 @@ equiv-layout-part equiv-layout-top:
 	  > $(LAYOUT_EQUIV_FOLDER)/equiv.log 2>&1 || (tail -5 $(LAYOUT_EQUIV_FOLDER)/equiv.log; false)
 	tail -1 $(LAYOUT_EQUIV_DIR)/equiv.log
 
-equiv-layout-fault:
+equiv-layout-fault-part equiv-layout-fault-top:
 	$(layout_equiv_job)
 	@cd "$$(realpath $(BUILD)/$(LEVEL))"; \
 	  $(EQUIV) --config $(LAYOUT_EQUIV_FOLDER)/job.yaml > $(LAYOUT_EQUIV_FOLDER)/equiv.log 2>&1; \
@@ -177,6 +181,7 @@ equiv-layout-fault:
 	  if [ $$status -ne 1 ]; then echo "damaged netlist not found different (exit $$status)"; exit 1; fi
 
 equiv-layout: equiv-layout-part equiv-layout-top
+equiv-layout-fault: equiv-layout-fault-part equiv-layout-fault-top
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -197,4 +202,5 @@ tools-present:
 	done
 
 .PHONY: synth synth-part synth-top equiv equiv-part equiv-top sim tools-present \
-        equiv-layout equiv-layout-part equiv-layout-top equiv-layout-fault
+        equiv-layout equiv-layout-part equiv-layout-top equiv-layout-fault \
+        equiv-layout-fault-part equiv-layout-fault-top
