@@ -782,6 +782,8 @@ that the lower and upper partitions see the same distances. The top's source,
 APB, clock, reset and test pins (229) sit on the south edge within the spine,
 and the phase output (35 pins) on the north edge. Partitions route on M1 to
 M6, the top on M1 to M7, and the power grid uses M8 and M9 above both.
+Both levels hold groups of spare cells among their logic for metal-only
+changes (section 12).
 
 8 Clock tree
 ============
@@ -1003,3 +1005,144 @@ four phases a beat), the final pass takes 576 x 14 = 8,064 cycles instead of
 8,064, before any gap) against 33,816. The engine would then give at most about
 162 fields a second. The sink rate rule is part of the Chachalaca-HGE
 interface, section 4.4.
+
+12 Spare cells and fill
+=======================
+
+Both levels carry groups of spare cells in their base layers, so that a
+functional fix after the base layers are made can be a metal-only revision.
+Each group holds the cells that a typical fix of this block needs: a missing
+qualifier or enable, a wrong select, an inverted condition, a count bound
+or a register added to a pipeline. The group is given in the following table.
+
+=========  ==============  =====  ==================================================
+Kind       Cell            Count  Use
+=========  ==============  =====  ==================================================
+Inverter   ``INVx2``       4      Polarity and the inverted select of a mux
+Buffer     ``BUFx4``       2      Drives a net that a fix makes longer
+NAND2      ``NAND2x1``     2      Qualifiers and enables
+NOR2       ``NOR2x1``      2      Qualifiers and enables
+AOI22      ``AOI22x1``     1      A two-term condition in one cell
+OAI22      ``OAI22x1``     1      A two-term condition in one cell
+XOR2       ``XOR2x2``      1      Compares, parity and a bit that must invert
+AO22       ``AO22x1``      2      A 2:1 select with an inverter of the group
+Flip-flop  ``SDFHx1``      2      A register added to a path, on a chain by metal
+Tie-high   ``TIEHIx1``     1      A constant 1 for a changed input
+Tie-low    ``TIELOx1``     1      A constant 0 for a changed input
+Hold tie   ``TIELOx1``     2      Holds the group's 40 inputs, at most 20 each
+=========  ==============  =====  ==================================================
+
+Every cell is of the regular threshold flavour, the flavour of most of the
+logic, with the least leakage. A metal-only change cannot change a cell's
+flavour, so a fix on a critical path relies on the x2 and x4 drives. The
+flip-flop is the design's own scan flop, so that a register that a fix adds
+can join a scan chain by a metal change. XOR2x2 is used because the kit's
+XOR2x1 is larger. A group covers 2.41 um2, in 21 cells.
+
+12.1 Count and share
+--------------------
+
+The count follows from the reach. Every register of a level must have a free
+spare flip-flop within 40 um (Manhattan), so that a fix's wires stay short
+at 1.4 GHz. The groups are aimed within 28 um of every register, which
+leaves 12 um for the group's own spread and for legalization. At the
+partition this takes 29 groups, and 11 more stand where registers are
+densest, since that is where fixes are likeliest. At the top the registers
+stand along the 330 um spine and at the partitions' port edges, so reach
+alone takes 33 groups, and 3 more are added by density. The shares that
+follow are given in the following table, with each level's utilization
+(cells over the row area outside macros) with and without spares, from the
+routed layouts. Both shares lie in the 1 to 2% that is usual for a block of
+this kind, and neither changes the outline or the character of placement
+and routing.
+
+=========  ======  ===========  ===========  ====================  ===================
+Level      Groups  Spare cells  Spare area   Share of cell area    Row utilization
+=========  ======  ===========  ===========  ====================  ===================
+Partition  40      840          96.2 um2     1.09% of 8,865 um2    61.1% (60.5% without)
+Top        36      756          86.6 um2     1.64% of 5,295 um2    41.7% (41.0% without)
+=========  ======  ===========  ===========  ====================  ===================
+
+At the partition the utilization of section 7 (cells and macros over the
+core) is 63.5% with spares and 63.1% without. The figures come from the
+routed layouts of the spare check (section 12.4).
+
+12.2 Places
+-----------
+
+The spare stage runs at each level after placement and repair, ahead of the
+clock tree, and finds everything by query. It reads the centre of every
+register and the free row area of every 5 x 5 um bin (rows not under a
+macro, blockage or region, less the cells already placed). Groups are then
+chosen in three steps:
+
+1. Named blocks get groups at the centre of their registers, in the bin with
+   the most free rows within 6 um, or the nearest free rows up to 20 um away
+   where the centre lies in a macro or a full channel.
+2. Cover: the register with the fewest uncovered neighbours is taken first,
+   and its group stands in the free bin within 23 um of it that brings the
+   most registers within 28 um of a group. This repeats until every register
+   is covered.
+3. Density: the remaining groups go to the free bins where the most
+   registers share the fewest groups.
+
+The named blocks of each level are given in the following table.
+
+=========  ===================  ======  ===========================================
+Level      Block                Groups  Registers
+=========  ===================  ======  ===========================================
+Top        Frame registers and  4       ``u_regs``, ``u_apb``
+           APB bridge
+Top        Distributor          1       ``u_src``
+Top        Kernel command       1       ``u_kernel`` request, index, read, memory
+                                        and access control
+Top        Output CORDIC        1       ``u_out.u_cordic``
+Partition  Splat control        1       ``u_point``
+Partition  Bank arbiter         1       ``u_xbar``
+Partition  Pass and FFT         1       ``u_pass``, and the FFT's counts and valid
+           control                      lines
+Partition  Port registers       1       Registers at the partition's top level
+=========  ===================  ======  ===========================================
+
+The four groups beside the frame registers and the APB bridge hold 60 gates
+and 8 flip-flops, enough for a change of about 40 gates and 8 flip-flops in
+that block.
+
+12.3 Holding
+------------
+
+Every input of a spare, the flip-flop's clock, data, scan input and scan
+enable included, is on a holding tie-low cell of its group, and every output
+is open. A spare flip-flop is therefore on no scan chain and off the clock
+tree, and the chains are stitched before the spares exist. From the spare
+stage on, every spare is fixed in place and marked so that no repair sizes,
+buffers or removes it or its tie nets. Spares are named
+``spare_gNN_KIND_K`` (for example ``spare_g07_flop_1``), holding ties
+``spare_gNN_hold_K`` and their nets ``spare_gNN_tie_K``, so that an ECO
+script finds a level's free spares by the query ``spare_g*`` and the group
+nearest a fix by its place.
+
+12.4 Metal-only changes
+-----------------------
+
+A fix disconnects the spare's inputs from their holding tie, connects them
+and the spare's output into the logic, and routes the changed nets. At the
+partition it may use M1 to M6, and at the top M1 to M7. The top keeps a fifth
+of the M5 and M7 signal tracks in the kernel channel free (section 7), so a
+change can still cross the channel. The base from which such a revision
+starts is the routed database of a release, named with its checksums in the
+release record.
+
+The project's spare check reads each level's final layout and fails on any
+miss: the count of each kind in each group, every input on a holding tie of
+its group, every output open, the flip-flops' clock and scan pins tied, the
+places and cells as the spare stage left them, every register within 40 um
+of a free spare flip-flop, and each named block's groups within 40 um of the
+centre of its registers.
+
+12.5 Fill
+---------
+
+Both levels fill their rows with decaps first and with filler cells in the
+gaps that remain, every threshold flavour alike. The partition's rows hold
+5,013 um2 of decaps and the top's 6,907 um2.
