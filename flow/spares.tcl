@@ -142,6 +142,16 @@ proc nearest_distance {x y places} {
   return $best
 }
 
+# Is a bin's centre inside one of the boxes of spare_avoid (um)?
+proc spare_avoided {key} {
+  lassign [bin_center $key $::spare_bin] x y
+  foreach box $::spare_avoid {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 1 }
+  }
+  return 0
+}
+
 # The bin with the most free row area within the search distance of a point,
 # or {} if none has room for a group
 proc spare_host {x y free group_area {radius {}}} {
@@ -209,7 +219,8 @@ proc spare_plan {registers free_name group_area} {
 
   # Cover: the register with the fewest uncovered neighbours is taken first,
   # since few groups can reach it, and its group stands in the free bin
-  # within the cover radius that brings the most uncovered registers.
+  # within the cover radius that brings the most uncovered registers. A bin
+  # in an avoided box serves only where no other bin can.
   while 1 {
     set uncovered [lmap register $registers {
       if {[nearest_distance [lindex $register 1] [lindex $register 2] $hosts] <= $::spare_cover} continue
@@ -226,12 +237,18 @@ proc spare_plan {registers free_name group_area} {
     lassign [bin_center $lonely $bin] lx ly
     set best {}
     set best_count 0
+    set best_avoided 1
     foreach key [lsort -dictionary [dict keys $free]] {
       if {[dict get $free $key] < $group_area} continue
       lassign [bin_center $key $bin] x y
       if {abs($x - $lx) + abs($y - $ly) > $::spare_cover - $bin} continue
       set count [counts_within $counts $key $::spare_cover $bin]
-      if {$count > $best_count} { set best $key; set best_count $count }
+      set avoided [spare_avoided $key]
+      if {$avoided < $best_avoided || ($avoided == $best_avoided && $count > $best_count)} {
+        set best $key
+        set best_count $count
+        set best_avoided $avoided
+      }
     }
     if {$best eq {}} {
       error [format "spares: no free rows within %.1f um of the registers at (%.1f %.1f)" \
@@ -252,7 +269,7 @@ proc spare_plan {registers free_name group_area} {
     set best {}
     set best_score 0.0
     foreach key [lsort -dictionary [dict keys $free]] {
-      if {[dict get $free $key] < $group_area} continue
+      if {[dict get $free $key] < $group_area || [spare_avoided $key]} continue
       lassign [bin_center $key $bin] x y
       set near 0
       foreach host $hosts {
@@ -450,6 +467,32 @@ proc report_spares {file groups registers} {
       if {abs([lindex $place 0] - $cx) + abs([lindex $place 1] - $cy) <= $::spare_reach} { incr near_flops }
     }
     puts $out [format "%-16s %8.1f %8.1f %6d %6d" $label $cx $cy $near_gates $near_flops]
+  }
+
+  if {[info exists ::spare_block_need] && [dict size $::spare_block_need]} {
+    puts $out ""
+    puts $out [format "Fewest spares within %.0f um of a register of each block" $::spare_reach]
+    puts $out [format "%-16s %6s %6s %6s %6s" block gates flops "need" ""]
+    dict for {label need} $::spare_block_need {
+      set index [lsearch -exact [lmap {name pattern count} $::spare_blocks { set name }] $label]
+      set pattern [lindex $::spare_blocks [expr {3 * $index + 1}]]
+      set fewest_gates 1000000
+      set fewest_flops 1000000
+      foreach member [lsearch -all -inline -regexp -index 0 $registers $pattern] {
+        lassign $member name x y
+        set near_gates 0
+        set near_flops 0
+        foreach place $gates {
+          if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $::spare_reach} { incr near_gates }
+        }
+        foreach place $flops {
+          if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $::spare_reach} { incr near_flops }
+        }
+        set fewest_gates [expr {min($fewest_gates, $near_gates)}]
+        set fewest_flops [expr {min($fewest_flops, $near_flops)}]
+      }
+      puts $out [format "%-16s %6d %6d %6d %6d" $label $fewest_gates $fewest_flops {*}$need]
+    }
   }
   close $out
   set in [open $file]

@@ -42,7 +42,7 @@ $(TOP_DIR)/4_place.png: $(call sig,flow/image.tcl) $(TOP_DIR)/4_place.def
 # The tree and routing stages time both corners in one session.
 TOP_CORNERS = $(call sig,flow/top/corners.tcl flow/top/clock_procs.tcl) $(PART_DIR)/hge_part_fast.lib
 
-$(TOP_DIR)/4_1_spares.odb: $(call sig,flow/top/spares.tcl flow/spares.tcl) $(TOP_DIR)/4_place.odb
+$(TOP_DIR)/4_1_spares.odb: $(call sig,flow/top/spares.tcl flow/spares.tcl flow/top/channel.tcl) $(TOP_DIR)/4_place.odb
 	$(call top_stage,spares)
 
 $(TOP_DIR)/5_1_htree.odb: $(call sig,flow/top/htree.tcl flow/top/corners.tcl flow/top/clock_procs.tcl) \

@@ -155,17 +155,17 @@ set cap_margin         10
 # every input, at most spare_tie_fanout inputs a cell.
 set spare_prefix           spare_
 set spare_group {
-  inv    INVx2_ASAP7_75t_R    4
-  buf    BUFx4_ASAP7_75t_R    2
-  nand2  NAND2x1_ASAP7_75t_R  2
-  nor2   NOR2x1_ASAP7_75t_R   2
-  aoi22  AOI22x1_ASAP7_75t_R  1
-  oai22  OAI22x1_ASAP7_75t_R  1
-  xor2   XOR2x2_ASAP7_75t_R   1
-  ao22   AO22x1_ASAP7_75t_R   2
-  flop   SDFHx1_ASAP7_75t_R   2
-  tiehi  TIEHIx1_ASAP7_75t_R  1
-  tielo  TIELOx1_ASAP7_75t_R  1
+  inv        INVx2_ASAP7_75t_R      4
+  buf        BUFx4_ASAP7_75t_R      2
+  nand2      NAND2x1_ASAP7_75t_R    2
+  nor2       NOR2x1_ASAP7_75t_R     2
+  aoi22      AOI22x1_ASAP7_75t_R    1
+  oai22      OAI22x1_ASAP7_75t_R    1
+  xor2       XOR2x2_ASAP7_75t_R     1
+  ao22       AO22x1_ASAP7_75t_R     2
+  flop       SDFHx1_ASAP7_75t_R     2
+  tiehi      TIEHIx1_ASAP7_75t_R    1
+  tielo      TIELOx1_ASAP7_75t_R    1
 }
 set spare_tie_master       TIELOx1_ASAP7_75t_R
 set spare_tie_fanout       20
@@ -175,7 +175,7 @@ set spare_groups           40
 
 # Every register has a free spare flop within spare_reach. Groups are aimed
 # at a smaller radius, because the search for free rows and legalization move
-# them by up to about 9 um.
+# them by up to about 10 um.
 set spare_reach            40.0
 set spare_cover            28.0
 set spare_bin              5.0
@@ -188,6 +188,12 @@ set spare_blocks {
   pass_control   {^u_pass\.|^u_fft\..*(count|valid)}    1
   port_registers {^[^.]+$}                              1
 }
+
+# Gates and flops that every register of a block must have within reach
+set spare_block_need {}
+
+# Boxes (um) where groups stand only for reach
+set spare_avoid        {}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -172,17 +172,17 @@ set placement_seed     1
 # every input, at most spare_tie_fanout inputs a cell.
 set spare_prefix           spare_
 set spare_group {
-  inv    INVx2_ASAP7_75t_R    4
-  buf    BUFx4_ASAP7_75t_R    2
-  nand2  NAND2x1_ASAP7_75t_R  2
-  nor2   NOR2x1_ASAP7_75t_R   2
-  aoi22  AOI22x1_ASAP7_75t_R  1
-  oai22  OAI22x1_ASAP7_75t_R  1
-  xor2   XOR2x2_ASAP7_75t_R   1
-  ao22   AO22x1_ASAP7_75t_R   2
-  flop   SDFHx1_ASAP7_75t_R   2
-  tiehi  TIEHIx1_ASAP7_75t_R  1
-  tielo  TIELOx1_ASAP7_75t_R  1
+  inv        INVx2_ASAP7_75t_R      4
+  buf        BUFx4_ASAP7_75t_R      2
+  nand2      NAND2x1_ASAP7_75t_R    2
+  nor2       NOR2x1_ASAP7_75t_R     2
+  aoi22      AOI22x1_ASAP7_75t_R    1
+  oai22      OAI22x1_ASAP7_75t_R    1
+  xor2       XOR2x2_ASAP7_75t_R     1
+  ao22       AO22x1_ASAP7_75t_R     2
+  flop       SDFHx1_ASAP7_75t_R     2
+  tiehi      TIEHIx1_ASAP7_75t_R    1
+  tielo      TIELOx1_ASAP7_75t_R    1
 }
 set spare_tie_master       TIELOx1_ASAP7_75t_R
 set spare_tie_fanout       20
@@ -192,19 +192,28 @@ set spare_groups           36
 
 # Every register has a free spare flop within spare_reach. Groups are aimed
 # at a smaller radius, because the search for free rows and legalization move
-# them by up to about 9 um.
+# them by up to about 10 um.
 set spare_reach            40.0
 set spare_cover            28.0
 set spare_bin              5.0
 set spare_search           6.0
 
-# Blocks that get groups at the center of their registers. The frame
-# registers and the APB bridge get four, for a change of 60 gates and 8 flops.
+# Blocks that get groups at the center of their registers. A change of about
+# 40 gates and 8 flops must find its spares within reach of every register of
+# the APB bridge and of the frame registers, so those two take five groups
+# and are checked register by register.
 set spare_blocks {
-  frame_and_apb    {^u_(regs|apb)\.}                                                       4
+  apb_bridge       {^u_apb\.}                                                              3
+  frame_registers  {^u_regs\.(cmd_|run|idle|error_flag|tiles_|kernel_)}                    2
   distributor      {^u_src\.}                                                              1
   kernel_command   {^u_kernel\.(pending|index_in|req_in|slot|read_|mem_|access_(row|word|state|is_write|done)|row_(part|valid|access)|kr_valid)} 1
   output_cordic    {^u_out\.u_cordic\.}                                                    1
+}
+
+# Gates and flops that every register of these blocks must have within reach
+set spare_block_need {
+  apb_bridge       {40 8}
+  frame_registers  {40 8}
 }
 
 # ----------------------------------------------------------------------------

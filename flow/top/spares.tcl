@@ -6,6 +6,7 @@ source flow/top/settings.tcl
 source flow/platform.tcl
 source flow/procs.tcl
 source flow/spares.tcl
+source flow/top/channel.tcl
 set_thread_count $thread_count
 
 read_db $result_dir/4_place.odb
@@ -20,6 +21,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Group places
 # ----------------------------------------------------------------------------
+
+# The kernel channel is the top's scarcest routing, so groups stand there
+# only where the kernel server's registers cannot be reached from outside.
+set spare_avoid [list [lmap value [kernel_channel_box] { microns $value }]]
 
 set registers  [level_registers]
 set group_area [spare_group_area]
