@@ -399,6 +399,45 @@ foreach {label pattern count} $spare_blocks {
   }
 }
 
+# Blocks with a stated need: every register of the block has that many free
+# spare gates and flops within reach.
+if {![info exists spare_block_need]} { set spare_block_need {} }
+dict for {label need} $spare_block_need {
+  check need_$label {
+    lassign $need need_gates need_flops
+    set index [lsearch -exact [lmap {name pattern count} $spare_blocks { set name }] $label]
+    if {$index < 0} { error "no block $label in spare_blocks" }
+    set pattern [lindex $spare_blocks [expr {3 * $index + 1}]]
+    set members [lsearch -all -inline -regexp -index 0 $registers $pattern]
+    if {![llength $members]} { error "no register matches $pattern" }
+    set short 0
+    set fewest_gates 1000000
+    set fewest_flops 1000000
+    set fewest_name {}
+    foreach member $members {
+      lassign $member name x y
+      set gates 0
+      set flops 0
+      foreach place $spare_gates {
+        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $spare_reach} { incr gates }
+      }
+      foreach place $free_flops {
+        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $spare_reach} { incr flops }
+      }
+      if {$gates < $need_gates || $flops < $need_flops} { incr short }
+      if {$flops < $fewest_flops || ($flops == $fewest_flops && $gates < $fewest_gates)} {
+        set fewest_gates $gates
+        set fewest_flops $flops
+        set fewest_name $name
+      }
+    }
+    result [expr {$short == 0}] need \
+      [format "%s: %d registers, %d short of %d gates and %d flops within %.0f um, fewest %d and %d (%s)" \
+        $label [llength $members] $short $need_gates $need_flops $spare_reach $fewest_gates \
+        $fewest_flops $fewest_name]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
