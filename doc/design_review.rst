@@ -454,3 +454,70 @@ Scan                                        New gates take ``scan_en`` as test e
 Floorplan and crossings                     About 580 wires of the kernel data flow at the    Run record kernel-1 (channel tables of
                                             gap against about 990 derated tracks at 19.5 um   each global route)
 ==========================================  ================================================  =========================================
+
+6 Spare cells
+=============
+
+The spare cell plan of release 1.4 (section 12 of the specification) was
+reviewed in the same way, by a reviewer with no part in it, given the
+requirements, the plan and the trial layouts of run record spares-1. The
+reviewer recomputed the group's area and inputs from the kit's LEF files,
+the shares and utilizations from the routed layouts, and worked two fixes
+through the nearest groups. The findings and their fixes are given in the
+following table.
+
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| Case | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
++======+======================================+==========+======================================+============================+
+| S1   | The four groups of the merged frame  | Medium   | The APB bridge has three groups at   | ``make check-spares-top``  |
+|      | register and APB block stood at the  |          | its own registers and the frame      | (need, register by         |
+|      | centre of both blocks, 60.7 um from  |          | registers two. Each register of both | register); run record      |
+|      | ``u_apb.apb_state[0]``, so a fix     |          | is checked for 40 free gates and     | release-8                  |
+|      | there found 6 free flops within      |          | 8 free flops within 40 um            |                            |
+|      | 40 um, and 103 of the bridge's 213   |          |                                      |                            |
+|      | registers had fewer than 8           |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| S2   | The kernel channel's track reserve   | Medium   | Section 12.4 says how a revision     | This document set          |
+|      | stays as routing obstructions in the |          | finds and deletes the obstructions,  |                            |
+|      | routed database, so a revision's     |          | and that the reserve serves wires    |                            |
+|      | router would find the tracks         |          | along the channel                    |                            |
+|      | blocked, and M5 and M7 run along the |          |                                      |                            |
+|      | channel, not across it               |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| S3   | Every spare gate is of the regular   | Low      | Stated in section 12 as the limit of | Run record spares-1        |
+|      | flavour, and a NAND2 and inverter    |          | a fix. SLVT cells in each group were |                            |
+|      | take 51.6 ps at SS against 34.9 ps   |          | tried and moved the top's placement  |                            |
+|      | in SLVT, so a fix needs about 50 ps  |          | until the kernel channel stood at    |                            |
+|      | of slack on its path                 |          | 85.9%, over its limit                |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| S4   | The plan's text gave 33 groups for   | Low      | Corrected                            | This document set          |
+|      | the top's blocks and reach (32 in    |          |                                      |                            |
+|      | the layout), a search of up to 20 um |          |                                      |                            |
+|      | (6, 12 and 18 um in the flow) and a  |          |                                      |                            |
+|      | legalization move of 9 um (10.1 um   |          |                                      |                            |
+|      | seen)                                |          |                                      |                            |
++------+--------------------------------------+----------+--------------------------------------+----------------------------+
+
+The reviewer found no fault in the following cases.
+
+==========================================  ================================================  =========================================
+Case                                        What was worked through                           Covered by
+==========================================  ================================================  =========================================
+Group area, inputs and shares               2.406 um2 and 40 inputs a group from the LEF      ``make check-spares-part``,
+                                            sizes and pins; 1.09% and 1.64% of the routed     ``make check-spares-top`` (figures)
+                                            cell areas; row utilization with and without
+Reach                                       Worst register 28.9 um (partition) and 27.1 um    ``make check-spares-part``,
+                                            (top) from a free spare flop                      ``make check-spares-top``
+Holding                                     Every input, the flops' clock, data, scan input   ``make check-spares-part``,
+                                            and scan enable included, on a tie of its own     ``make check-spares-top``,
+                                            group with 20 loads; places and cells unchanged   ``make check-spares-fault``
+                                            from the spare stage; none in a timing report
+A fix in the pass sequencer                 A qualifier and a reset-and-enable select on      Section 12.3 and 12.4
+                                            ``u_pass.in_pass`` from group 2, 1.9 um away;
+                                            the spare flop on the clock leaf, scan enable
+                                            and the chain by metal; wires on M1 to M4
+A fix in the APB bridge                     The same fix, in the first trial layout, from a   Section 12.3 and 12.4
+                                            group 7.2 um away, on the ``pclk`` chain
+Fill                                        Decaps of 5,013 and 6,908 um2 placed after        Sign-off ``drc``, ``routing`` and
+                                            routing, with no signal wire on M1                ``lvs`` of release-8
+==========================================  ================================================  =========================================

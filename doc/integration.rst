@@ -240,21 +240,23 @@ Chains             Ports                         Clock     Flops     Inverting
                    ``scan_out[23:16]``                     each
 24 to 31           ``scan_in[31:24]``,           ``clk``   1,264     no
                    ``scan_out[31:24]``                     each
-32                 ``scan_in[32]``,              ``clk``   2,053     yes
+32                 ``scan_in[32]``,              ``clk``   2,147     yes
                    ``scan_out[32]``
-33                 ``scan_in[33]``,              ``clk``   2,053     yes
+33                 ``scan_in[33]``,              ``clk``   2,147     yes
                    ``scan_out[33]``
-34                 ``scan_in[34]``,              ``clk``   2,054     no
+34                 ``scan_in[34]``,              ``clk``   2,147     yes
                    ``scan_out[34]``
 35                 ``scan_in[35]``,              ``pclk``  129       yes
                    ``scan_out[35]``
 =================  ============================  ========  ========  ===========
 
 Chains 8p to 8p + 7 run through partition p. The block holds
-46,737 scan flops (4 x 10,112 in the partitions and 6,289 at the top), every
+47,018 scan flops (4 x 10,112 in the partitions and 6,570 at the top), every
 functional flop included, and no chain mixes clock domains. A shift takes
-2,054 cycles, set by chain 34. An inverting chain gives at ``scan_out`` the
-complement of the bit shifted in at ``scan_in``.
+2,147 cycles, set by chains 32 to 34. An inverting chain gives at
+``scan_out`` the complement of the bit shifted in at ``scan_in``. The spare
+flip-flops (80 in each partition and 72 at the top) are on no chain, with
+their scan pins tied low (Chachalaca-HGE specification, section 12).
 
 8 Power
 =======
@@ -303,7 +305,7 @@ the drop in the bumps, the package and the chip's supply network is the
 chip's and comes on top of it. The measured drops are given in section 12.
 
 At the top, each partition loads its supply pins with its sign-off cell
-power plus its SRAMs at the specification's IR figures (60.0 mW a
+power plus its SRAMs at the specification's IR figures (61.0 mW a
 partition), as the specification's power section gives. The top level's
 sign-off analysis joins that load to the middle of each of the partition's
 M6 straps. The top's M7 straps stand every 5.4 um over the partitions, with

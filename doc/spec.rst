@@ -1034,7 +1034,12 @@ Hold tie   ``TIELOx1``     2      Holds the group's 40 inputs, at most 20 each
 
 Every cell is of the regular threshold flavour, the flavour of most of the
 logic, with the least leakage. A metal-only change cannot change a cell's
-flavour, so a fix on a critical path relies on the x2 and x4 drives. The
+flavour, so a fix must fit the slack of its path in that flavour. At SS a
+NAND2x1 and an INVx2 take about 52 ps with a light load, against 35 ps in
+SLVT, so a fix with a new gate in its path needs paths of about 50 ps of
+slack or more. A trial with an SLVT NAND2 and inverter in every group
+moved the top's placement and left the kernel channel over its limit
+(run record spares-1), so they were left out. The
 flip-flop is the design's own scan flop, so that a register that a fix adds
 can join a scan chain by a metal change. XOR2x2 is used because the kit's
 XOR2x1 is larger. A group covers 2.41 um2, in 21 cells.
@@ -1046,10 +1051,11 @@ The count follows from the reach. Every register of a level must have a free
 spare flip-flop within 40 um (Manhattan), so that a fix's wires stay short
 at 1.4 GHz. The groups are aimed within 28 um of every register, which
 leaves 12 um for the group's own spread and for legalization. At the
-partition this takes 29 groups, and 11 more stand where registers are
-densest, since that is where fixes are likeliest. At the top the registers
-stand along the 330 um spine and at the partitions' port edges, so reach
-alone takes 33 groups, and 3 more are added by density. The shares that
+partition the named blocks and the reach take 29 groups, and 11 more stand
+where registers are densest, since that is where fixes are likeliest. At the
+top the registers stand along the 330 um spine and at the partitions' port
+edges, so the named blocks and the reach take 32 groups, and 4 more are
+added by density. The shares that
 follow are given in the following table, with each level's utilization
 (cells over the row area outside macros) with and without spares, from the
 routed layouts. Both shares lie in the 1 to 2% that is usual for a block of
@@ -1060,7 +1066,7 @@ and routing.
 Level      Groups  Spare cells  Spare area   Share of cell area    Row utilization
 =========  ======  ===========  ===========  ====================  ===================
 Partition  40      840          96.2 um2     1.09% of 8,865 um2    61.1% (60.5% without)
-Top        36      756          86.6 um2     1.64% of 5,295 um2    41.7% (41.0% without)
+Top        36      756          86.6 um2     1.64% of 5,290 um2    41.7% (41.0% without)
 =========  ======  ===========  ===========  ====================  ===================
 
 At the partition the utilization of section 7 (cells and macros over the
@@ -1077,22 +1083,25 @@ macro, blockage or region, less the cells already placed). Groups are then
 chosen in three steps:
 
 1. Named blocks get groups at the centre of their registers, in the bin with
-   the most free rows within 6 um, or the nearest free rows up to 20 um away
-   where the centre lies in a macro or a full channel.
+   the most free rows within 6 um, or within 12 or 18 um where the centre
+   lies in a macro or a full channel.
 2. Cover: the register with the fewest uncovered neighbours is taken first,
    and its group stands in the free bin within 23 um of it that brings the
    most registers within 28 um of a group. This repeats until every register
-   is covered.
+   is covered. At the top a bin in the kernel channel is taken only where no
+   bin outside it reaches the register, because the channel is the top's
+   scarcest routing.
 3. Density: the remaining groups go to the free bins where the most
-   registers share the fewest groups.
+   registers share the fewest groups, outside the kernel channel.
 
 The named blocks of each level are given in the following table.
 
 =========  ===================  ======  ===========================================
 Level      Block                Groups  Registers
 =========  ===================  ======  ===========================================
-Top        Frame registers and  4       ``u_regs``, ``u_apb``
-           APB bridge
+Top        APB bridge           3       ``u_apb``
+Top        Frame registers      2       ``u_regs`` command, run, idle, error, tile
+                                        count and kernel write registers
 Top        Distributor          1       ``u_src``
 Top        Kernel command       1       ``u_kernel`` request, index, read, memory
                                         and access control
@@ -1104,9 +1113,11 @@ Partition  Pass and FFT         1       ``u_pass``, and the FFT's counts and val
 Partition  Port registers       1       Registers at the partition's top level
 =========  ===================  ======  ===========================================
 
-The four groups beside the frame registers and the APB bridge hold 60 gates
-and 8 flip-flops, enough for a change of about 40 gates and 8 flip-flops in
-that block.
+A change of about 40 gates and 8 flip-flops in the APB bridge or the frame
+registers must find its spares within 40 um of any of their registers.
+Every register of the two blocks has at least 66 free spare gates and
+8 free spare flip-flops within 40 um, and the spare check holds each
+register to 40 and 8.
 
 12.3 Holding
 ------------
@@ -1129,20 +1140,25 @@ A fix disconnects the spare's inputs from their holding tie, connects them
 and the spare's output into the logic, and routes the changed nets. At the
 partition it may use M1 to M6, and at the top M1 to M7. The top keeps a fifth
 of the M5 and M7 signal tracks in the kernel channel free (section 7), so a
-change can still cross the channel. The base from which such a revision
-starts is the routed database of a release, named with its checksums in the
-release record.
+change can still run along the channel. The reserve stands in the routed
+database as routing obstructions on M5 and M7 between the kernel macro
+columns, made by the power grid stage on tracks that no strap covers. A
+revision's route stage deletes those that its nets need, found by layer
+within the kernel channel's box, before it routes. The base from which such
+a revision starts is the routed database of a release, named with its
+checksums in the release record.
 
 The project's spare check reads each level's final layout and fails on any
 miss: the count of each kind in each group, every input on a holding tie of
 its group, every output open, the flip-flops' clock and scan pins tied, the
 places and cells as the spare stage left them, every register within 40 um
-of a free spare flip-flop, and each named block's groups within 40 um of the
-centre of its registers.
+of a free spare flip-flop, each named block's groups within 40 um of the
+centre of its registers, and the need of the APB bridge and the frame
+registers at each of their registers.
 
 12.5 Fill
 ---------
 
 Both levels fill their rows with decaps first and with filler cells in the
 gaps that remain, every threshold flavour alike. The partition's rows hold
-5,013 um2 of decaps and the top's 6,907 um2.
+5,013 um2 of decaps and the top's 6,908 um2.
