@@ -145,7 +145,7 @@ Partition setup, SS             +47.9 ps         +47.9 ps
 Partition taps, SS spread       2.4 ps           3.0 ps
 Channel's busiest row, grt      82.1%            81.8%
 Top hold buffers                3,410            3,404
-APB bridge, fewest spares       6 flops          66 gates, 8 flops
+APB bridge, fewest free flops   2                8
 ==============================  ===============  ===============
 
 The sign-off figures of this layout are those of run record release-8,
