@@ -14,8 +14,11 @@ display pipeline and is configured over APB. Its ports and registers are
 given in the Chachalaca-HGE interface, and its structure in the
 Chachalaca-HGE specification.
 
-Both levels give SIGNOFF PASS in run release-7 (commit 4760fc7), which is
-release 1.3. The items still open are listed in section 13. The figures measured on the last
+Both levels give SIGNOFF PASS in run release-8 (commit 6a91333), the first
+with spare cells for metal-only revisions. That run missed the flat setup
+across both levels by 0.16 ps (section 13), so release 1.3 (run release-7,
+commit 4760fc7) stays the last release. The items still open are listed in
+section 13. The figures measured on the last
 sign-off run of each level stand in section 12, which is generated from that
 run's reports.
 
@@ -471,13 +474,18 @@ within 5 ps.
 13 Open items
 =============
 
-The items in the following table are open. Neither is a target of the
-block's sign-off.
+The items in the following table are open. Only the first is a target of
+the block's sign-off.
 
 +--------------------------------+--------------------------------------------------------------+
 | Item                           | State                                                        |
 +================================+==============================================================+
-| Kernel channel routing margin  | The kernel channel's busiest row uses 80% of its derated     |
+| Flat setup on the phase        | Flat timing at SS reads -0.16 ps from ``u_out.m_axis_tdata`` |
+| outputs                        | to ``m_axis_tdata[31]``, whose budget counts from the mean   |
+|                                | clock arrival over both levels. Hold repair put about 100 ps |
+|                                | of hold cells on every phase output for a 2 ps miss at FF    |
++--------------------------------+--------------------------------------------------------------+
+| Kernel channel routing margin  | The kernel channel's busiest row uses 82% of its derated     |
 |                                | tracks, with a fifth of its M5 and M7 tracks held free. The  |
 |                                | margin is an average over a row: some changes of the spine's |
 |                                | cells ahead of the route stage left one gcell edge a track   |

@@ -82,6 +82,14 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | release-7  | hge_top 4760fc7     | signoff  | +25.9     | 0        | +8.0   | 0         | 0    | 4,830        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| spares-1   | hge_part a86b087    | signoff  | +53.3     | 0        | +15.8  | 0         | 0    | 8,688        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| spares-1   | hge_top a86b087     | partial  | +21.1     | 0        | +7.4   | 0         | 0    | 5,094        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-8  | hge_part 6a91333    | signoff  | +53.3     | 0        | +15.8  | 0         | 0    | 8,688        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-8  | hge_top 6a91333     | signoff  | +21.6     | 0        | +7.8   | 0         | 0    | 5,090        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -135,7 +143,14 @@ The records are:
 * `release-7 <release-7.rst>`_: make signoff on commit 4760fc7, SIGNOFF PASS
   at both levels and every own step passed, the channel tables, the release
   runs and CI, the figures of release 1.3.
+* `spares-1 <spares-1.rst>`_: trial builds of the spare cell groups and the
+  partition's decap fill, the faults that the trial found, the review's
+  change to the APB bridge's groups and the SLVT spares that were left out.
+* `release-8 <release-8.rst>`_: make signoff on commit 6a91333 with spare
+  cells, SIGNOFF PASS at both levels and flat setup missed by 0.16 ps on the
+  phase outputs, so not a release; the spare reports, the channel table and
+  the databases' checksums.
 
 ``signoff.csv`` holds the main figures of each level's last whole run of the
 landed flow, as the sign-off command writes them with ``--record``; they are
-those of release-7.
+those of release-8.
