@@ -14,7 +14,10 @@ and it is not a release: the project's flat timing missed setup at SS by
 =========
 
 The run took 2 h 2 min (7,313 s), and its largest single process held
-10.0 GB. A CI run went alongside for 35 minutes. Every step but one passed:
+10.0 GB. A CI run went alongside for 35 minutes. A first start on commit
+a86b087 was stopped in its partition sign-off, when the review of the spare
+plan found the APB bridge's groups out of reach (design review, case S1).
+Every step but one passed:
 
 .. code-block:: text
 
@@ -55,7 +58,8 @@ The sign-off command's verdicts:
    SIGNOFF PASS hge_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
 ``signoff run --release`` on the same clone and build gave SIGNOFF PASS at
-the partition (29 checks passed, 913 s). The lock check was not applicable
+the partition (29 checks passed, 913 s) and then at the top (30 checks
+passed, 1,456 s), one after the other. The lock check was not applicable
 because the clone stands outside the folder that holds the locked limits;
 ``signoff lock`` in the working checkout gives LOCK PASS.
 
@@ -247,6 +251,5 @@ declares it.
 7 Not run or open
 =================
 
-``signoff run --release`` at the top was started after the run and had not
-ended when this record was written. The flat setup miss is open. The SRAM
+The flat setup miss is open, and with it release 1.4. The SRAM
 views are typical-only, so the power and the IR drop are estimates.
