@@ -96,10 +96,15 @@ counts from the mean clock arrival of the top's registers, while the flat
 timing counts it from the mean arrival over both levels (388 ps at SS).
 It is the mechanism of run record release-4, where hold buffers on the
 same outputs broke flat setup by 13.5 ps. The miss stands in
-``tb/pending`` as ``flat-setup``. No fix was tried in this session. A fix for the next run is to give the phase outputs the hold
-that they lack with a cell sized for it, or to swap the two cells on the
-routed database, by a scripted ECO stage, for the fastest cell that still
-meets output hold at FF, with the flat timing read after it.
+``tb/pending`` as ``flat-setup``. No fix was tried in this session. With the cells in place, flat timing gives the phase outputs +49.6 ps of
+hold at FF, far more than the 2 ps that the top's own analysis found
+missing, which suggests that the top's reference for the port budgets,
+the mean arrival of its own registers, stands later than the block-wide
+mean. Fixes for the next run are a port budget reference at the top that
+counts the partitions' registers too, hold cells on the phase outputs sized
+for the miss, or a scripted ECO stage on the routed database that swaps the
+two cells for the fastest cell that still meets output hold at FF, with the
+flat timing read after each.
 
 3 Spare cells
 =============
