@@ -69,6 +69,7 @@ module hge_part #(
   logic         row_valid;
   logic [255:0] row_data;
   logic         config_valid;
+  logic         config_idle;
   logic [9:0]   config_addr;
   logic [31:0]  config_data;
   logic         credit;
@@ -80,6 +81,7 @@ module hge_part #(
       row_valid    <= 1'b0;
       row_data     <= '0;
       config_valid <= 1'b0;
+      config_idle  <= 1'b0;
       config_addr  <= '0;
       config_data  <= '0;
       credit       <= 1'b0;
@@ -89,6 +91,7 @@ module hge_part #(
       row_valid    <= kr_valid;
       row_data     <= kr_data;
       config_valid <= cfg_valid;
+      config_idle  <= !st_busy;
       config_addr  <= cfg_addr;
       config_data  <= cfg_data;
       credit       <= smp_credit;
@@ -341,7 +344,7 @@ module hge_part #(
     .cfg_valid    (config_valid),
     .cfg_addr     (config_addr),
     .cfg_data     (config_data),
-    .idle         (!st_busy),
+    .idle         (config_idle),
     .table_write  (table_write),
     .table_select (table_select),
     .table_word   (table_word),

@@ -164,14 +164,21 @@ module hge_apb (
           end
         end
 
-        // An acknowledge raised before the clk reset is held through the
-        // crossing delay, so it arrives within three pclk cycles of the reset.
+        // An acknowledge raised before the clk reset may cross after the
+        // reset state, and the crossing reset clears it again within about
+        // three pclk cycles, so a write ends OKAY at the first edge that sees it.
         P_GRACE: begin
           check_count <= check_count + 2'd1;
-          if (check_count == 2'd3) begin
+          if (acknowledge_sync && hold_write) begin
             request     <= 1'b0;
             apb_pready  <= 1'b1;
-            apb_pslverr <= !(acknowledge_sync && hold_write);
+            apb_pslverr <= 1'b0;
+            apb_prdata  <= '0;
+            apb_state   <= P_DONE;
+          end else if (check_count == 2'd3) begin
+            request     <= 1'b0;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
             apb_prdata  <= '0;
             apb_state   <= P_DONE;
           end
