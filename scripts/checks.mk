@@ -73,6 +73,38 @@ check-spares-fault:
 	@grep -q '^SPARE CHECK FAIL' $(CHECKS_DIR)/spares_fault.log
 
 # ----------------------------------------------------------------------------
+# Slack and router figures of the last layout stages
+# ----------------------------------------------------------------------------
+
+LAYOUT_REPORT_CASES := tests/cases/layout_reports
+
+# Run name, case, its levels, the exit status expected, the start of a line
+# that the output must hold, and the pending list. A failing case must fail on
+# that line alone.
+define layout_reports_case
+	@$(PYTHON) scripts/layout_reports.py $(foreach level,$(3),$(LAYOUT_REPORT_CASES)/$(2)/$(level)/pnr) \
+	  $(6) > $(CHECKS_DIR)/layout_reports_$(1).log 2>&1; status=$$?; \
+	  sed 's/^/$(1): /' $(CHECKS_DIR)/layout_reports_$(1).log; \
+	  if [ $$status -ne $(4) ]; then echo "$(1): exit $$status where $(4) was expected"; exit 1; fi; \
+	  if ! grep -q '^$(5)' $(CHECKS_DIR)/layout_reports_$(1).log; then echo "$(1): no line '$(5)'"; exit 1; fi; \
+	  if [ $(4) -ne 0 ] && [ $$(grep -c '^FAIL' $(CHECKS_DIR)/layout_reports_$(1).log) -ne 1 ]; then \
+	    echo "$(1): more than the one failure expected"; exit 1; fi
+endef
+
+# Every case but the last lists nothing as pending. The last shows that a
+# listed key passes its figure.
+check-layout-reports-fault:
+	mkdir -p $(CHECKS_DIR)
+	$(call layout_reports_case,good,good,hge_part hge_top,0,LAYOUT REPORTS PASS,/dev/null)
+	$(call layout_reports_case,part_markers,part_markers,hge_part,1,FAIL hge_part: 3 router violations in 6_route_markers.rpt,/dev/null)
+	$(call layout_reports_case,part_unrouted,part_unrouted,hge_part,1,FAIL hge_part: 3 unrouted nets,/dev/null)
+	$(call layout_reports_case,part_hold,part_hold,hge_part,1,FAIL hge_part: hold slack -6.4 ps,/dev/null)
+	$(call layout_reports_case,part_inf_slack,part_inf_slack,hge_part,1,FAIL hge_part: setup slack: unparsed,/dev/null)
+	$(call layout_reports_case,top_hold,top_hold,hge_top,1,FAIL hge_top: hold slack -25.0 ps,/dev/null)
+	$(call layout_reports_case,top_no_summary,top_no_summary,hge_top,1,FAIL hge_top: unrouted nets: no report 6_route_drc.rpt,/dev/null)
+	$(call layout_reports_case,top_hold_listed,top_hold,hge_top,0,PASS hge_top: hold slack -25.0 ps .*(pending hge_top:hold),$(LAYOUT_REPORT_CASES)/top_hold/pending)
+
+# ----------------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------------
 
@@ -138,6 +170,6 @@ xcheck: $(CELL_MODELS)
 power-mutants: $(CELL_MODELS)
 	bash scripts/power_mutants.sh $(CHECKS_DIR)/power_mutants $(CELL_MODELS) $(SIM_TOP_COMMAND)
 
-.PHONY: check-spares-part check-spares-top check-spares-fault check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top xcheck power-mutants
+.PHONY: check-spares-part check-spares-top check-spares-fault check-layout-reports-fault check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top xcheck power-mutants
 
 include tools/sim_checks.mk

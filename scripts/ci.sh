@@ -55,6 +55,7 @@ step floorplan    make check-floorplan-part check-floorplan-top THREADS=$THREADS
 step spares       make check-spares-part check-spares-top check-spares-fault THREADS=$THREADS
 step scan         make scan-sim-part scan-sim-top THREADS=$THREADS
 step layout-reports python3 scripts/layout_reports.py build/hge_part/pnr build/hge_top/pnr tb/pending
+step layout-reports-fault make check-layout-reports-fault
 
 # ----------------------------------------------------------------------------
 # Summary

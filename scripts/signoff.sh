@@ -115,6 +115,7 @@ step views-timing make views-timing THREADS="$THREADS"
 step figures      make integration-figures FIGURES_COMMIT="$(git rev-parse --short HEAD)" \
                     FIGURES_RUN="$RUN_NAME"
 step layout-reports python3 scripts/layout_reports.py build/hge_part/pnr build/hge_top/pnr tb/pending
+step layout-reports-fault make check-layout-reports-fault
 
 # ----------------------------------------------------------------------------
 # Summary

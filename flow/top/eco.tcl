@@ -105,7 +105,7 @@ global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_conges
 check_route_overflow
 report_kernel_channel $report_dir/6_3_eco_channel_gates.rpt $channel_use_limit
 if {[llength $changed_taps]} {
-  detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  detailed_route -output_drc $report_dir/6_route_markers.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
 }
 
@@ -163,7 +163,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
   check_route_overflow
   report_kernel_channel $report_dir/6_3_eco_channel_round$round.rpt $channel_use_limit
-  detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  detailed_route -output_drc $report_dir/6_route_markers.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
 }
 if {$round > $eco_rounds} {
@@ -178,4 +178,7 @@ close $out
 # Results
 # ----------------------------------------------------------------------------
 
+# This stage routes again into the route stage's marker file, so the summary
+# is written afresh here.
+report_route_result $report_dir/6_route_markers.rpt $report_dir/6_route_drc.rpt
 write_db $result_dir/6_3_eco.odb

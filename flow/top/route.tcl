@@ -52,7 +52,7 @@ report_kernel_channel $report_dir/6_route_channel.rpt $channel_use_limit
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+detailed_route -output_drc $report_dir/6_route_markers.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1
 
 # ----------------------------------------------------------------------------
@@ -81,11 +81,12 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/6_route_repair_congestion.rpt
-detailed_route -output_drc $report_dir/6_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+detailed_route -output_drc $report_dir/6_route_markers.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
+report_route_result $report_dir/6_route_markers.rpt $report_dir/6_route_drc.rpt
 write_db $result_dir/6_route.odb
