@@ -126,11 +126,11 @@ The findings and their fixes are given in the following table.
 |      |                                      |          | the top's M7 straps stand at half    |                            |
 |      |                                      |          | pitch over the partitions.           |                            |
 +------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| L2   | A display sink at the modulator's    | High     | Interface rule that the sink accepts | tb_top ``workload``,       |
-|      | pace (one beat in 14 cycles)         |          | a tile's beats at an average of at   | ``slow_sink``              |
-|      | throttles every final pass to 8,064  |          | least one beat in 5 cycles. The      |                            |
-|      | cycles, so a partition needs at      |          | sustained workload runs at that      |                            |
-|      | least 37,632 cycles a tile and the   |          | rate.                                |                            |
+| L2   | A display sink at the modulator's    | High     | Interface rule on how long the sink  | tb_top ``workload``,       |
+|      | pace (one beat in 14 cycles)         |          | may hold ``m_axis_tready`` low       | ``slow_sink``              |
+|      | throttles every final pass to 8,064  |          | (Chachalaca-HGE interface, section   |                            |
+|      | cycles, so a partition needs at      |          | 4.4). The sustained workload's sink  |                            |
+|      | least 37,632 cycles a tile and the   |          | is ready one cycle in five.          |                            |
 |      | engine gives at most about 162       |          |                                      |                            |
 |      | fields a second.                     |          |                                      |                            |
 +------+--------------------------------------+----------+--------------------------------------+----------------------------+

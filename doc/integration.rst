@@ -321,11 +321,9 @@ analysis at the top's own cells; it must read within the same share.
 9 Display sink rate
 ===================
 
-The display pipeline must accept a tile's 576 beats on ``m_axis`` at an
-average of at least one beat in 5 ``clk`` cycles, counted from the cycle in
-which the tile's first beat is offered to the cycle in which its last beat is
-accepted (Chachalaca-HGE interface, section 4.4). At that rate the block keeps
-its tile interval of at most 8,454 cycles at 270 points a tile, which 1080p at
+The display pipeline must accept beats on ``m_axis`` as the Chachalaca-HGE
+interface, section 4.4, requires. With such a sink the block keeps its tile
+interval of at most 8,454 cycles at 270 points a tile, which 1080p at
 180 fields a second needs. A slower sink throttles the partitions' final
 passes through the output credits and loses no beat. At the modulator's own
 pace of one beat in 14 cycles the block gives at most about 162 fields a

@@ -81,9 +81,12 @@ outside 0 to 63 are dropped. The front end sends a point to every tile whose
 central region its kernel reaches.
 
 Every record is a point, the ``eot`` record included, and a record with ``amp``
-equal to 0 adds nothing. A tile ends with its ``eot`` record, and the next
-record starts the next tile. A tile with no points is sent as one record with
-``amp`` 0 and ``eot`` 1 (section 4.3).
+equal to 0 adds nothing. Many full-scale points close together saturate
+low-frequency bins of the forward transforms (Chachalaca-HGE specification,
+section 4.3), and the phases are then those of the saturated arithmetic. A tile
+ends with its ``eot`` record, and the next record starts the next tile. A tile
+with no points is sent as one record with ``amp`` 0 and ``eot`` 1 (section
+4.3).
 
 A record with any reserved bit set is used as if those bits were zero, and it
 sets the sticky ``RECORD_ERROR`` flag (section 5.3).
@@ -149,13 +152,11 @@ buffer of zeros and gives 576 beats of zero (phase 0 in every byte), with
 4.4 Sink rate
 -------------
 
-The display pipeline must accept a tile's 576 beats at an average of at least
-one beat in 5 ``clk`` cycles, measured from the cycle in which the tile's first
-beat is offered to the cycle in which its last beat is accepted. At that rate
-the throughput in the Chachalaca-HGE specification, section 11, holds. A slower
-sink, or a sink that holds ``m_axis_tready`` low for a long time, slows the
-partitions' final passes and so the whole engine, but no beat is lost,
-duplicated or reordered.
+While a beat is offered, the display pipeline must hold ``m_axis_tready`` low
+for at most 4 consecutive cycles. With such a sink the throughput in the
+Chachalaca-HGE specification, section 11, holds. A sink that holds
+``m_axis_tready`` low for longer slows the partitions' final passes and so the
+whole engine, but no beat is lost, duplicated or reordered.
 
 5 APB port
 ==========
@@ -172,12 +173,11 @@ is 0 for a write and for any access with ``pslverr``.
 
 Every access is carried out on the ``clk`` side through a request and
 acknowledge handshake (Chachalaca-HGE specification, section 6.3), so even a
-register read has wait states. A register access or a kernel word write
-normally completes in its fourth or fifth access cycle, and a kernel word read
-by its eighth. A transfer-table write made within about 140 ``clk``
-cycles after ``rst_n`` is released waits until every partition has cleared its
-tile buffer. No access takes more than 32 access cycles while neither reset is
-asserted.
+register read has wait states. A write normally completes in its fourth or
+fifth access cycle, and a read by its eighth. A transfer-table write made
+within about 140 ``clk`` cycles after ``rst_n`` is released waits until every
+partition has cleared its tile buffer. No access takes more than 32 access
+cycles while neither reset is asserted.
 
 5.2 Address map
 ---------------
@@ -236,7 +236,8 @@ out there.
 -------------
 
 The response of each access is given in the following table. An access that
-completes with ``pslverr`` has no effect.
+completes with ``pslverr`` has no effect, except a write held through
+``presetn`` (section 8.5).
 
 +--------------------------+------------------------+------------------------------------------+
 | Access                   | Condition              | Response                                 |
@@ -325,11 +326,12 @@ A pulse is high for one cycle per event and may be high in consecutive cycles.
 
 The partition holds up to four records in its prefetch buffer. It pulses
 ``pt_req`` only while the records it holds plus its unanswered requests are
-fewer than four. The top answers every request with exactly one ``pt_valid``,
-in request order, at least 2 cycles after the request and with no upper bound,
-once the partition's source FIFO has a record. The partition takes every
-``pt_valid``. The records arrive in input order, and those of tile n + 4 follow
-the ``eot`` record of tile n directly.
+fewer than four. A record leaves the buffer, and is no longer counted, when the
+point before it has requested its last kernel row. The top answers every
+request with exactly one ``pt_valid``, in request order, at least 2 cycles
+after the request and with no upper bound, once the partition's source FIFO has
+a record. The partition takes every ``pt_valid``. The records arrive in input
+order, and those of tile n + 4 follow the ``eot`` record of tile n directly.
 
 6.3 Kernel rows
 ---------------
@@ -343,6 +345,8 @@ high at the partition's input pins exactly 3 cycles after the slot, so the
 latency from ``kr_req`` at the partition's pins to ``kr_valid`` at its pins is 5
 to 8 cycles. Rows return in request order, one for each request. The partition
 never refuses a row, and it is designed to work with any latency from 5 to 12
+cycles. At 16 lanes the partition takes a row every 4 cycles only while rows
+return within 6 cycles, which the slot gives once the requests follow every 4
 cycles.
 
 6.4 Configuration
@@ -350,7 +354,9 @@ cycles.
 
 The top pulses ``cfg_valid`` at most once a cycle, only while the partition
 shows ``st_ready`` high and ``st_busy`` low, and only for a transfer-table write
-accepted on the APB port. All four partitions receive the write in the same
+accepted on the APB port. The partition takes a write made in any cycle in
+which it shows ``st_busy`` low at its pins and drops a write made while
+``st_busy`` is high. All four partitions receive the write in the same
 cycle. The entry is written before the partition's next tile reads the table.
 
 6.5 Output samples
@@ -375,10 +381,11 @@ consecutive cycles followed by 16 idle cycles.
 ``st_ready`` is low in reset and rises when the partition has left reset and
 cleared its tile buffer (128 cycles), after which it stays high. ``st_busy``
 rises at most 4 cycles after the ``pt_valid`` that carries the first record of
-a tile, and falls in the cycle after ``smp_last`` of that tile, unless a record
-of the next tile has already arrived. ``st_done`` is high for one cycle, the
-cycle after ``smp_last``. All three are registers, and all cycles here are
-counted at the partition's pins.
+a tile, and falls in the cycle after ``smp_last`` of that tile, unless
+``pt_valid`` brought a record of the next tile before the cycle of
+``smp_last``. ``st_done`` is high for one cycle, the cycle after ``smp_last``.
+All three are registers, and all cycles here are counted at the partition's
+pins.
 
 7 Requests that meet
 ====================
@@ -454,8 +461,11 @@ that the ``clk`` side has not carried out before its reset completes with
 ``pslverr`` and is never carried out later. An access that the ``clk`` side
 carried out before its reset completes without ``pslverr`` and keeps its
 effect, so the response of a write always tells whether it was taken. To make
-this hold, the APB side waits 4 ``pclk`` cycles after it sees the ``clk`` side in
-reset for an acknowledge that may still be crossing. A read has no effect, and
+this hold, the APB side waits up to 4 ``pclk`` cycles after it sees the ``clk``
+side in reset for an acknowledge that may still be crossing. A write completes
+without ``pslverr`` at the first ``pclk`` edge that sees the acknowledge, and a
+read, or a write whose acknowledge does not come, completes with ``pslverr`` 4
+``pclk`` cycles after the APB side saw the reset. A read has no effect, and
 it completes without ``pslverr`` only when its data is known to be valid: a
 read that the APB side sees the ``clk`` side in reset for, before its
 acknowledge or in the 3 ``pclk`` cycles after it, completes with ``pslverr``
@@ -477,13 +487,12 @@ table.
 | has carried out the access     | ``pclk`` cycles after ``rst_n``|                                |
 |                                | falls, with ``pslverr`` high   |                                |
 +--------------------------------+--------------------------------+--------------------------------+
-| After the ``clk`` side has     | ``pready`` high when the       | Taken. A kernel or table write |
-| carried out the access and     | acknowledge crosses, with      | stays written (a kernel row    |
-| before ``pready``              | ``pslverr`` low for a write    | whole, never in part). A       |
-|                                | (unless refused), and for a    | register write is then         |
-|                                | read as the rule above states  |                                |
-|                                |                                | overridden by the register's   |
-|                                |                                | reset value                    |
+| After the ``clk`` side has     | For a write, ``pready`` high   | Taken. A kernel or table write |
+| carried out the access and     | at the first ``pclk`` edge     | stays written (a kernel row    |
+| before ``pready``              | that sees the acknowledge,     | whole, never in part). A       |
+|                                | with ``pslverr`` low (unless   | register write is then         |
+|                                | refused). For a read, as the   | overridden by the register's   |
+|                                | rule above states              | reset value                    |
 +--------------------------------+--------------------------------+--------------------------------+
 | In the cycle of ``pready`` or  | The access completed normally  | Taken, then reset as above     |
 | later                          |                                |                                |
@@ -524,7 +533,7 @@ section 8.2 and the APB port as in section 8.3. An access takes effect only if
 the ``clk`` side carried it out before entering its own reset, and the master
 sees no response once the APB side is in reset. If the APB side sees the
 ``clk`` side in reset before its own reset takes effect, it completes the
-access with ``pslverr`` and no effect.
+access as section 8.2 gives.
 
 8.5 First access after a reset
 ------------------------------
@@ -543,7 +552,9 @@ after a reset ends:
   request raised before the reset has returned low. An access that is still
   held in its access cycles is then carried out as a new access and completes
   normally, so the master sees only extra wait states.
-* After both, the two rules apply together.
+* After both, the two rules apply together, so a write held through both
+  resets can end with ``pslverr`` although the ``clk`` side carried it out
+  before its reset.
 
 On the streams, the first cycle after ``rst_n`` rises accepts no record, because
 ``s_axis_tready`` is low and ``RUN`` is 0.

@@ -437,12 +437,12 @@ m     Wr       Wi       m     Wr       Wi
 ====  =======  =======  ====  =======  =======
 
 The three halvings give both the forward and the inverse transform a gain of
-1/8 of the unnormalized DFT, so a forward transform followed by an inverse
-one returns its input up to rounding. ``u_fft`` takes a line of 64 samples on 64
-consecutive cycles, with ``in_inverse`` held for the line, and gives the 64
-outputs on 64 consecutive cycles exactly ``FFT_LATENCY`` cycles after the line's
-first input. Lines may follow with or without gaps, and every 16 x 16 multiply
-has at least two register stages.
+1/8 of the unnormalized DFT, so a forward transform followed by an inverse one
+returns its input up to rounding while no stage saturates. ``u_fft`` takes a
+line of 64 samples on 64 consecutive cycles, with ``in_inverse`` held for the
+line, and gives the 64 outputs on 64 consecutive cycles exactly ``FFT_LATENCY``
+cycles after the line's first input. Lines may follow with or without gaps, and
+every 16 x 16 multiply has at least two register stages.
 
 4.4 Transfer function
 ---------------------
@@ -637,8 +637,10 @@ follows:
    ``ack``.
 3. The APB side sees ``ack`` through ``sync_2ff``, completes the access with the
    response and drops ``req``. If it sees the ``clk`` side's reset state before
-   ``ack``, it waits 4 more ``pclk`` cycles for an ``ack`` still crossing, and
-   completes the access with ``pslverr`` if none comes.
+   ``ack``, it waits up to 4 more ``pclk`` cycles for an ``ack`` still crossing.
+   It completes a write OKAY at the first ``pclk`` edge that sees the ``ack``,
+   and a read, or a write whose ``ack`` does not come, with ``pslverr`` after
+   the 4 cycles.
 4. The ``clk`` side sees ``req`` low and drops ``ack``.
 
 The ``clk`` side carries out only a request that it sees rise after it has
@@ -668,10 +670,11 @@ the same outcomes as the APB master sees them, cycle by cycle.
 | ``st_ready``)              | the kernel row untouched       |                                |
 +----------------------------+--------------------------------+--------------------------------+
 | D. Carried out, ``ack``    | Effect kept (a register write  | Effect kept. The response is   |
-| not yet seen by the APB    | is then reset). OKAY, because  | lost and ``pready`` stays low  |
-| side                       | ``ack`` crosses within 4       |                                |
-|                            | ``pclk`` cycles of the reset   |                                |
-|                            | state                          |                                |
+| not yet seen by the APB    | is then reset). OKAY for a     | lost and ``pready`` stays low  |
+| side                       | write, because ``ack`` crosses |                                |
+|                            | within 4 ``pclk`` cycles of    |                                |
+|                            | the reset state, and           |                                |
+|                            | ``pslverr`` for a read         |                                |
 +----------------------------+--------------------------------+--------------------------------+
 | E. Completion cycle        | Completed normally, then the   | Completed normally, then the   |
 |                            | reset                          | reset                          |
@@ -970,6 +973,8 @@ The modulator shows 1920 x 1080 phase pixels at 180 fields a second. A field
 is 40 x 23 = 920 tiles of 48 x 48 (the last tile row is half used), and
 1.4 GHz gives 7,777,778 cycles a field. The engine must therefore finish a
 tile every 8,454 cycles, and each of the four partitions every 33,816 cycles.
+The tile interval is the mean over consecutive tiles. With a source that keeps
+up, the partitions run in step and tiles leave in groups of four.
 A partition's time a tile at 16 lanes is made up as given in the following
 table.
 
@@ -995,16 +1000,15 @@ prints ``FIGURE tile_interval_cycles`` and ``FIGURE points_per_tile``, and the
 limits hold them to at most 8,454 and at least 270. The measured figures are
 recorded in runs/.
 
-The display pipeline must accept a tile's 576 beats at an average of at least
-one beat in 5 cycles. A partition's final pass produces 12 beats in every
-64-cycle row (one beat in 5.33 cycles), so a sink at that rate never throttles
-it, and the output buffer of 48 beats absorbs its short stalls. A slower sink throttles the final pass through the credits. At the
-modulator's own pace of one beat in 14 cycles (200 MHz, two pixels a cycle,
-four phases a beat), the final pass takes 576 x 14 = 8,064 cycles instead of
-3,072, so a partition needs at least 37,632 cycles a tile (17,280 + 12,288 +
-8,064, before any gap) against 33,816. The engine would then give at most about
-162 fields a second. The sink rate rule is part of the Chachalaca-HGE
-interface, section 4.4.
+A partition's final pass produces 12 beats in every 64-cycle row (one beat in
+5.33 cycles). A sink that meets the sink rule of the Chachalaca-HGE interface,
+section 4.4, accepts beats faster than that, so it never throttles the final
+pass, and the output buffer (section 3.6) absorbs its short stalls. A slower
+sink throttles the final pass through the credits. At the modulator's own pace
+of one beat in 14 cycles (200 MHz, two pixels a cycle, four phases a beat), the
+final pass takes 576 x 14 = 8,064 cycles instead of 3,072, so a partition needs
+at least 37,632 cycles a tile (17,280 + 12,288 + 8,064, before any gap) against
+33,816. The engine would then give at most about 162 fields a second.
 
 12 Spare cells and fill
 =======================
