@@ -54,6 +54,7 @@
       "+test=reset_mid_splat +seed=5 +verilator+rand+reset+2",
       "+test=reset_mid_pass +seed=6 +verilator+rand+reset+2",
       "+test=nyquist +verilator+rand+reset+2",
+      "+test=table_write_edges +verilator+rand+reset+2",
       "+test=workload +seed=1 +verilator+rand+reset+2"
     ]
   },

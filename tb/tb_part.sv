@@ -647,18 +647,29 @@ module tb_part;
 
   // Appends one tile to the stream and its expected samples to the queue.
   task automatic add_tile(input logic [28:0] records [$]);
-    clear_tile(model_tile);
+    queue_tile(records);
+    expect_tile(records);
+  endtask
+
+  function automatic void queue_tile(input logic [28:0] records [$]);
     for (int n = 0; n < records.size(); n++) begin
       records[n][28] = (n == records.size() - 1);
-      splat_point(model_tile, kernel_rows, records[n]);
       record_queue.push_back(records[n]);
+    end
+    tile_records.push_back(records.size());
+  endfunction
+
+  // expected samples from the table as it stands now
+  function automatic void expect_tile(input logic [28:0] records [$]);
+    clear_tile(model_tile);
+    for (int n = 0; n < records.size(); n++) begin
+      splat_point(model_tile, kernel_rows, records[n]);
     end
     run_pass(model_tile, tf_table, model_crop);
     for (int i = 0; i < TILE_SAMPLES; i++) begin
       expected.push_back(model_crop[i]);
     end
-    tile_records.push_back(records.size());
-  endtask
+  endfunction
 
   // Tasks change inputs a moment after the clock edge, as a register would,
   // so that no simulator lets the design see them at the launching edge.
@@ -708,6 +719,41 @@ module tb_part;
     cfg_valid <= 1'b0;
     cfg_addr  <= 10'(random_word());
     cfg_data  <= random_word();
+  endtask
+
+  task automatic next_cycle();
+    @(posedge clk);
+    drive_delay();
+  endtask
+
+  // Writes one entry in every cycle in which st_busy is low at the pins, from
+  // the current cycle until st_busy rises, taking the entries in turn. Each
+  // write turns the old factor by a quarter, so a lost write always shows.
+  task automatic write_while_idle(input int entries [$], output int writes);
+    int          n;
+    logic [31:0] value;
+    writes = 0;
+    while (st_busy === 1'b0) begin
+      n     = entries[writes % entries.size()];
+      value = {tf_table[n][15:0], 16'(-int'($signed(tf_table[n][31:16])))};
+      tf_table[n] = value;
+      cfg_valid <= 1'b1;
+      cfg_addr  <= 10'(n);
+      cfg_data  <= value;
+      writes++;
+      next_cycle();
+    end
+    cfg_valid <= 1'b0;
+    cfg_addr  <= 10'(random_word());
+    cfg_data  <= random_word();
+  endtask
+
+  // Returns mid-cycle, in the cycle of the first sample of the last row of
+  // the tile that is leaving. That row leaves in 48 consecutive cycles.
+  task automatic wait_last_row();
+    do begin
+      next_cycle();
+    end while (!(smp_valid === 1'b1 && sample_index % TILE_SAMPLES == TILE_SAMPLES - CROP_SIZE));
   endtask
 
   task automatic wait_drained(input int tiles);
@@ -985,6 +1031,63 @@ module tb_part;
     wait_drained(1);
   endtask
 
+  // Table writes must be taken in every cycle in which st_busy is low at the
+  // pins, up to and including the last one before st_busy rises for the next
+  // tile, and the next tile must use them. The first tile starts on an idle
+  // partition. The next tiles' first records arrive in the cycle of smp_last,
+  // which leaves st_busy low for one cycle, and in the cycle after it.
+  task automatic test_table_write_edges();
+    logic [28:0] records [$];
+    int          entries [$];
+    int          writes;
+    int          tile;
+    random_kernel(9, -128, 127);
+    random_kernel(13, -128, 127);
+    start(1'b0);
+
+    // idle partition, writes from the cycle of the first record on
+    repeat (40) next_cycle();
+    records = {make_record(48, 48, 9, 255, 1'b1)};
+    queue_tile(records);
+    while (pt_valid !== 1'b1) begin
+      next_cycle();
+    end
+    entries = {0, 33};
+    write_while_idle(entries, writes);
+    if (writes < 2) begin
+      fail($sformatf("st_busy rose %0d cycles after the first record of tile 0", writes));
+    end
+    expect_tile(records);
+
+    // first record 0 or 1 cycles after smp_last, writes from the cycle after smp_last
+    for (int offset = 0; offset < 2; offset++) begin
+      tile = tile_records.size();
+      records.delete();
+      for (int n = 0; n <= 2 * offset; n++) begin
+        records.push_back(make_record(random_range(0, 63), random_range(0, 63), (n == 0) ? 13 : 9,
+                                      random_range(128, 255), 1'b0));
+      end
+      wait_last_row();
+      repeat (CROP_SIZE - 2 + offset) next_cycle();
+      queue_tile(records);
+      repeat (2 - offset) next_cycle();
+      if (offset == 0) begin
+        entries = {65};
+      end else begin
+        entries = {1, 32};
+      end
+      write_while_idle(entries, writes);
+      if (first_record_cycle.size() != tile + 1 || first_record_cycle[tile] - last_sample_cycle != offset) begin
+        fail($sformatf("first record of tile %0d not %0d cycles after smp_last", tile, offset));
+      end
+      if (writes == 0) begin
+        fail($sformatf("st_busy did not fall between tiles %0d and %0d", tile - 1, tile));
+      end
+      expect_tile(records);
+    end
+    wait_drained(3);
+  endtask
+
   task automatic test_workload();
     logic [28:0] records [$];
     int tiles;
@@ -1057,6 +1160,7 @@ module tb_part;
       "reset_mid_splat":    begin watchdog_cycles = 40000;  test_reset_mid_splat();    end
       "reset_mid_pass":     begin watchdog_cycles = 90000;  test_reset_mid_pass();     end
       "nyquist":            begin watchdog_cycles = 40000;  test_nyquist();            end
+      "table_write_edges":  begin watchdog_cycles = 80000;  test_table_write_edges();  end
       "workload":           begin watchdog_cycles = 130000; test_workload();           end
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
