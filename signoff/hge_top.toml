@@ -167,6 +167,19 @@ files    = ["model/hge_model_pkg.sv", "tb/tb_top.sv", "tb/power_checks.sv"]
 plusargs = ["+test=workload +seed=1 +verilator+rand+reset+2"]
 
 # ----------------------------------------------------------------------------
+# APB crossing skew
+# ----------------------------------------------------------------------------
+
+# An acknowledge raised at the clk edge that takes the clk side into reset can
+# reach pclk one edge after the reset state, which no zero-delay simulation
+# shows. The crossing model holds the acknowledge synchronizer's first flop for
+# that edge, so this bench reaches inside the design too.
+[[extra_bench]]
+top      = "tb_top"
+files    = ["model/hge_model_pkg.sv", "tb/tb_top.sv", "tb/crossing_delay.sv"]
+plusargs = ["+test=apb_grace +acknowledge_late +verilator+rand+reset+2"]
+
+# ----------------------------------------------------------------------------
 # Own checks seen to fail
 # ----------------------------------------------------------------------------
 

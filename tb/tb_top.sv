@@ -1301,6 +1301,105 @@ module tb_top;
   endtask
 
   // ==========================================================================
+  // Test: acknowledge crossing after the clk reset state
+  // ==========================================================================
+
+  // Counted by the crossing model bound into the APB crossing, once for each
+  // pclk edge at which it holds the acknowledge back.
+  int acknowledge_holds = 0;
+
+  // A kernel word write with rst_n stepped in clk periods through the
+  // transfer. Under +acknowledge_late the crossing model lets the acknowledge
+  // of a write carried out in the last cycle before the core reset reach pclk
+  // one edge after the reset state, so the APB side waits for it in its grace
+  // cycles. Some step must produce that case.
+  task automatic test_apb_grace();
+    apb_result_t result;
+    string       where;
+    int          row;
+    int          word;
+    int          steps;
+    int          setup_edge;
+    int          holds;
+    int          held_steps;
+    real         offset_ns;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          taken;
+
+    // power-up without the tables
+    #(RESET_NS - $realtime);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    repeat (6) @(posedge pclk);
+    apb_check(STATUS, 32'h1F3, 32'h001, "STATUS after reset");
+
+    row  = 9 * 16 + 2;
+    word = 5;
+    measure_access(1'b1, row, word);
+    steps      = int'($ceil(real'(normal_latest + 3) * pclk_ns / period_ns));
+    held_steps = 0;
+
+    for (int step = 0; step <= steps; step++) begin
+      old_value  = kernel_rows[row][32 * word +: 32];
+      value      = old_value ^ (random_word() | 32'h1);
+      offset_ns  = 0.2 + real'(step) * period_ns;
+      setup_edge = int'(pcycle) + 4;
+      holds      = acknowledge_holds;
+      fork
+        begin
+          while (int'(pcycle) < setup_edge - 1) begin
+            @(posedge pclk);
+          end
+          #(offset_ns);
+          rst_n = 1'b0;
+          #(reset_ns);
+          rst_n = 1'b1;
+        end
+        begin
+          while (int'(pcycle) < setup_edge - 1) begin
+            @(posedge pclk);
+          end
+          apb_access(1'b1, kernel_address(row, word), value, APB_LIMIT, result);
+        end
+      join
+
+      where = $sformatf("rst_n at step %0d (%0.2f ns after the edge before setup)", step, offset_ns);
+      read_word_after_reset(row, word, 1'b1, where, data);
+      if (data !== old_value && data !== value) begin
+        fail($sformatf("%s: word holds %h, neither old %h nor new %h", where, data, old_value, value));
+      end
+      taken = (data === value);
+      if (taken) begin
+        set_kernel_word(kernel_rows, row, word, value);
+      end
+
+      if (!result.done) begin
+        fail($sformatf("%s: no pready", where));
+      end else if (result.slverr == taken) begin
+        fail($sformatf("%s: %s but the write was %s", where, result.slverr ? "pslverr" : "OKAY",
+                       taken ? "taken" : "lost"));
+      end
+
+      // An acknowledge that rose means that the write was carried out.
+      if (acknowledge_holds != holds) begin
+        held_steps++;
+        $display("%s: acknowledge one pclk edge late, pready %0d edges after setup, pslverr %0d, write %s",
+                 where, result.ready_edge - result.setup_edge, result.slverr, taken ? "taken" : "lost");
+        if (!taken) begin
+          fail($sformatf("%s: acknowledge rose but the word was not written", where));
+        end
+      end
+    end
+
+    $display("late acknowledge in %0d of %0d steps", held_steps, steps + 1);
+    if (held_steps == 0) begin
+      fail("no step raised the acknowledge with the clk reset state, so the grace wait went untried");
+    end
+  endtask
+
+  // ==========================================================================
   // Test: presetn in each pclk cycle of a frame-register write
   // ==========================================================================
 
@@ -1855,6 +1954,10 @@ module tb_top;
       "frame_registers": begin
         watchdog_cycles = 120000;
         test_frame_registers();
+      end
+      "apb_grace": begin
+        watchdog_cycles = 60000;
+        test_apb_grace();
       end
       "slow_sink": begin
         watchdog_cycles = 330000;
