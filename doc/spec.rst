@@ -1003,7 +1003,7 @@ recorded in runs/.
 A partition's final pass produces 12 beats in every 64-cycle row (one beat in
 5.33 cycles). A sink that meets the sink rule of the Chachalaca-HGE interface,
 section 4.4, accepts beats faster than that, so it never throttles the final
-pass, and the output buffer (section 3.6) absorbs its short stalls. A slower
+pass, and the output buffer of 64 beats absorbs its short stalls. A slower
 sink throttles the final pass through the credits. At the modulator's own pace
 of one beat in 14 cycles (200 MHz, two pixels a cycle, four phases a beat), the
 final pass takes 576 x 14 = 8,064 cycles instead of 3,072, so a partition needs
