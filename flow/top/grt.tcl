@@ -60,7 +60,11 @@ set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$markers ne "NULL"} {
   odb::dbMarkerCategory_destroy $markers
 }
-global_route -congestion_report_file $report_dir/6_1_grt_congestion.rpt -allow_congestion
+# The route after repair is not timing-driven. Timing-driven, it kept the
+# kernel's rebuffered nets on their straight paths up the kernel
+# channel and left a gcell edge a track over derated capacity there (run
+# record fixes-1). The route stage routes again with timing for its wires.
+global_route -congestion_report_file $report_dir/6_1_grt_congestion.rpt -allow_congestion -critical_nets_percentage 0
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 set overflow_edges [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 if {$overflow_edges > 0} {
