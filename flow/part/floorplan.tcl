@@ -32,24 +32,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The bank rows and the two table stacks between them set the least core
-# height, with one pin track for the snap of the north row. A core at the
-# plan's aspect that is lower grows in height and narrows, so that its area
-# and utilization stay the same.
+# The outline is frozen (specification, section 7), so the core is the die
+# less its margins, and the netlist's estimated utilization is reported. The
+# bank rows and the two table stacks between them set the least core height,
+# with one pin track for the snap of the north row.
 set bank_height  [master_height $bank_master]
 set table_height [master_height $table_master]
 set snap_margin  [microns [[[ord::get_db_tech] findLayer $macro_pin_layer] getPitch]]
 set least_height [expr {2 * $bank_height + 2 * $table_height + $table_stack_gap \
                         + 2 * $table_clearance + $snap_margin}]
 
-set core_area   [expr {($cell_area * $area_growth + $macro_area) / $core_utilization}]
-set core_height [snap_up [expr {sqrt($core_area * $core_aspect)}] $row_height]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 if {$core_height < $least_height} {
-  set core_height [snap_up $least_height $row_height]
+  error "floorplan: core height $core_height um under the least $least_height um"
 }
-set core_width  [snap_up [expr {$core_area / $core_height}] $site_width]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set estimate [expr {($cell_area * $area_growth + $macro_area) / ($core_width * $core_height)}]
+if {abs($estimate - $core_utilization) > 0.02} {
+  error [format "floorplan: estimated utilization %.1f %% is not within 2 points of %.0f %%" \
+    [expr {100.0 * $estimate}] [expr {100.0 * $core_utilization}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -195,7 +197,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 report_outline $report_dir/1_floorplan.rpt
 set out [open $report_dir/1_floorplan.rpt a]
-puts $out [format "sized for      %.1f um2 of cells with scan flops, %.1f um2 of macros, %.0f %%" \
-  $cell_area $macro_area [expr {100.0 * $core_utilization}]]
+puts $out [format "estimate       %.1f um2 of cells with scan flops, %.1f um2 of macros, %.1f %% at the tree stage" \
+  $cell_area $macro_area [expr {100.0 * $estimate}]]
 close $out
 write_db $result_dir/1_floorplan.odb

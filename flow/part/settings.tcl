@@ -30,11 +30,13 @@ set thread_count       [setting_from_env THREADS 4]
 # Port buffers, timing repair, the clock tree and hold buffers then add to the
 # cell area: in the route-2 run it grew from 7,783 um2 (scan netlist) to 8,166
 # placed, 8,527 with the tree and 8,737 routed, so utilization read 63.7%,
-# 65.4% and 66.3%. The core is sized for 62% at the tree stage, midway, so the
-# placed and routed design stay within 2 points of the target.
+# 65.4% and 66.3%. The outline was sized at RTL freeze for 62% at the tree
+# stage, midway, and is now fixed: the floorplan stage fails when the
+# netlist's estimate leaves 62% by more than 2 points.
 set core_utilization   0.62
 set area_growth        1.095
-set core_aspect        [expr {160.0 / 150.0}]
+set die_width          149.688
+set die_height         159.840
 set core_margin        1.08
 set site_name          asap7sc7p5t
 set site_width         0.054
