@@ -301,7 +301,7 @@ table, with the numbers that the check gives.
 |     | bit 17 of ``y[7]`` forced to 1 | while ``y[7]`` is negative, and y stays within -32768 to    |
 |     | in ``x_down``                  | 32768 at every stage, so the bit is then already 1          |
 +-----+--------------------------------+-------------------------------------------------------------+
-| 26  | ``hge_rst.sv`` line 66, bit 27 | Caught by ``apb_reset_sweep +access=write``, step sweep     |
+| 27  | ``hge_rst.sv`` line 66, bit 27 | Caught by ``apb_reset_sweep +access=write``, step sweep     |
 |     | of the ``cross_delay`` load    | with ``pclk`` at 50 MHz: the crossing is cleared 28 cycles  |
 |     | value inverted                 | early, the acknowledge of a kernel write taken just before  |
 |     |                                | ``rst_n`` is lost, and the write ends with ``pslverr``      |
@@ -328,7 +328,7 @@ table, with the numbers that the check gives.
 |     |                                | partition's modules no longer exist, so the checks, which   |
 |     |                                | are bound into those modules, do not run there              |
 +-----+--------------------------------+-------------------------------------------------------------+
-| 99  | ``hge_part.sv`` line 118, the  | Survives in the sign-off check, as 98. The pass clock of    |
+| 99  | ``hge_part.sv`` line 121, the  | Survives in the sign-off check, as 98. The pass clock of    |
 |     | ``u_cg_pass`` enable of        | ``u_part2`` then runs during a splat, which no port shows;  |
 |     | ``u_part2`` held on            | the power intent checks catch it in ``make power-mutants``  |
 |     |                                | ("pass clock running during a splat with no pass sample in  |
