@@ -16,6 +16,7 @@ module crossing_delay (
 
   initial begin
     enabled = $test$plusargs("acknowledge_late");
+    tb_top.crossing_model_bound = 1'b1;
   end
 
   // ==========================================================================
