@@ -103,9 +103,10 @@ The grt stage's route after repair now runs so (commit bd424b8). Its routes
 serve that stage's parasitics estimate only, because the route stage routes
 again timing-driven. On the rebuilt top the route stage left no edge over, 0
 router violations and 0 unrouted nets, and the final stage read setup
-+41.0 ps at SS and hold +7.0 ps at FF on the top's own corners. The project's
-flat timing on those layouts with its own extraction gave setup +21.25 ps at
-SS and hold +11.81 ps at FF.
++41.0 ps at SS and hold +7.0 ps at FF on the top's own corners. On the
+partition of section 4 the top's flow passed again (final stage setup
++11.3 ps, hold +8.4 ps), and the project's flat timing on those layouts, with
+its own extraction, gave setup +22.98 ps at SS and hold +10.97 ps at FF.
 
 4 The partition's outline
 =========================
