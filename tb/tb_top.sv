@@ -354,6 +354,26 @@ module tb_top;
   // APB master
   // ==========================================================================
 
+  // Read data is loaded only in the edge that raises pready, so while the
+  // APB side is out of reset prdata keeps its value through the wait states
+  // and between transfers. The APB side enters reset up to 4 pclk edges
+  // after presetn falls, which the quiet count covers.
+  int          presetn_quiet = 0;
+  logic [31:0] last_prdata;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      presetn_quiet <= 0;
+    end else if (presetn_quiet < 8) begin
+      presetn_quiet <= presetn_quiet + 1;
+    end
+    if (presetn_quiet >= 8 && !$isunknown(last_prdata) && apb_prdata !== last_prdata && apb_pready !== 1'b1) begin
+      fail($sformatf("prdata changed from %h to %h with pready low, though it is loaded only with pready",
+                     last_prdata, apb_prdata));
+    end
+    last_prdata <= apb_prdata;
+  end
+
   typedef struct {
     bit          done;
     bit          postponed;
@@ -747,6 +767,48 @@ module tb_top;
 
   realtime reset_fall_time;
 
+  // The APB side first sees the clk side in reset at the third pclk edge
+  // after clk_alive falls, and clk_alive falls with the core reset at the
+  // fifth clk edge after rst_n.
+  int clk_reset_seen_edge = -1;
+  int grace_refusals      = 0;
+
+  always @(negedge rst_n) begin
+    clk_reset_seen_edge = -1;
+    repeat (5) @(posedge clk);
+    repeat (3) @(posedge pclk);
+    clk_reset_seen_edge = int'(pcycle);
+  end
+
+  // A kernel write refused under rst_n alone ends in its first access cycle
+  // if the APB side saw the reset by the edge after setup, before it raised
+  // the request. Otherwise it ends after the 4 pclk cycles of the grace wait
+  // (Chachalaca-HGE interface, section 8.2). Every caller starts the write
+  // with the handshake idle and the engine stopped, so the request rises at
+  // the edge after setup and no refuse comes back.
+  task automatic check_refused_write(input apb_result_t result, input string where);
+    int    due;
+    string rule;
+    if (clk_reset_seen_edge < 0) begin
+      fail($sformatf("%s: pslverr before the APB side could see the clk side in reset", where));
+      return;
+    end
+    if (clk_reset_seen_edge <= result.setup_edge + 1) begin
+      due  = result.setup_edge + 2;
+      rule = "a write that sees the clk side in reset before its request rises ends in its first access cycle";
+    end else begin
+      due  = clk_reset_seen_edge + 5;
+      rule = {"a write whose request is up when the APB side sees the clk side in reset, and whose",
+              " acknowledge does not come, has pready and pslverr 4 pclk cycles after that edge"};
+      grace_refusals++;
+    end
+    if (result.ready_edge != due) begin
+      fail($sformatf("%s: pslverr sampled %0d edges after setup, not %0d, with the reset seen at edge %0d: %s",
+                     where, result.ready_edge - result.setup_edge, due - result.setup_edge,
+                     clk_reset_seen_edge - result.setup_edge, rule));
+    end
+  endtask
+
   task automatic pulse_reset_at(input int edge_index, input real offset_ns, input bit apb_side);
     while (int'(pcycle) < edge_index) begin
       @(posedge pclk);
@@ -899,6 +961,9 @@ module tb_top;
             if (carried && !taken) begin
               fail($sformatf("rst_n at offset %0d, after the access was carried out: write lost", offset));
             end
+            if (result.done && result.slverr) begin
+              check_refused_write(result, $sformatf("rst_n at offset %0d + %0.1f ns", offset, phase));
+            end
             if (taken) begin
               set_kernel_word(kernel_rows, row, word, value);
             end
@@ -983,6 +1048,11 @@ module tb_top;
       pclk_ns  = 10.0;
       reset_ns = RESET_NS;
       repeat (2) @(posedge pclk);
+
+      $display("refused writes after the grace wait: %0d", grace_refusals);
+      if (grace_refusals == 0) begin
+        fail("no refused write waited out the grace cycles, so their timing went unchecked");
+      end
     end
     if (access_kind != "write") begin
       step_sweep(1'b0, 1'b1, 1'b0, row, word, 0.0, 0.0);
@@ -1146,6 +1216,9 @@ module tb_top;
         end
         if (write && seen_taken && !taken) begin
           fail($sformatf("%s: write lost, though an earlier reset let it through", where));
+        end
+        if (write && result.done && result.slverr) begin
+          check_refused_write(result, where);
         end
       end else if (apb_reset && !clk_reset) begin
         // presetn alone: the APB side enters reset 2 to 4 pclk edges after
@@ -1339,8 +1412,11 @@ module tb_top;
     repeat (6) @(posedge pclk);
     apb_check(STATUS, 32'h1F3, 32'h001, "STATUS after reset");
 
+    // The word starts nonzero, so that the read before each step leaves
+    // prdata nonzero through the write's wait states.
     row  = 9 * 16 + 2;
     word = 5;
+    set_kernel_word(kernel_rows, row, word, random_word() | 32'h1);
     measure_access(1'b1, row, word);
     steps      = int'($ceil(real'(normal_latest + 3) * pclk_ns / period_ns));
     held_steps = 0;
@@ -1385,6 +1461,9 @@ module tb_top;
         fail($sformatf("%s: %s but the write was %s", where, result.slverr ? "pslverr" : "OKAY",
                        taken ? "taken" : "lost"));
       end
+      if (result.done && result.slverr) begin
+        check_refused_write(result, where);
+      end
 
       // An acknowledge that rose means that the write was carried out.
       if (acknowledge_holds != holds) begin
@@ -1395,6 +1474,11 @@ module tb_top;
           fail($sformatf("%s: acknowledge rose but the word was not written", where));
         end
       end
+    end
+
+    $display("pslverr after the grace wait in %0d steps", grace_refusals);
+    if (grace_refusals == 0) begin
+      fail("no refused write waited out the grace cycles, so their timing went unchecked");
     end
 
     $display("late acknowledge in %0d of %0d steps", held_steps, steps + 1);
