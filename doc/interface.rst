@@ -169,7 +169,9 @@ The port is an APB slave with wait states and error response (``pready`` and
 low), followed by access cycles (``psel`` and ``penable`` high) until the cycle in
 which ``pready`` is high. ``pslverr`` is valid only in that cycle, and
 ``prdata`` is valid there for a read that completes without error. ``prdata``
-is 0 for a write and for any access with ``pslverr``.
+is 0 for a write and for any access with ``pslverr``. Outside ``presetn``,
+``prdata`` changes only in a cycle in which ``pready`` is high, and otherwise
+holds the value of the last completed access.
 
 Every access is carried out on the ``clk`` side through a request and
 acknowledge handshake (Chachalaca-HGE specification, section 6.3), so even a
