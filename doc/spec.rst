@@ -1058,7 +1058,7 @@ leaves 12 um for the group's own spread and for legalization. At the
 partition the named blocks and the reach take 29 groups, and 11 more stand
 where registers are densest, since that is where fixes are likeliest. At the
 top the registers stand along the 330 um spine and at the partitions' port
-edges, so the named blocks and the reach take 32 groups, and 4 more are
+edges, so the named blocks and the reach take 33 groups, and 3 more are
 added by density. The shares that
 follow are given in the following table, with each level's utilization
 (cells over the row area outside macros) with and without spares, from the
@@ -1069,8 +1069,8 @@ and routing.
 =========  ======  ===========  ===========  ====================  ===================
 Level      Groups  Spare cells  Spare area   Share of cell area    Row utilization
 =========  ======  ===========  ===========  ====================  ===================
-Partition  40      840          96.2 um2     1.09% of 8,865 um2    61.1% (60.5% without)
-Top        36      756          86.6 um2     1.64% of 5,290 um2    41.7% (41.0% without)
+Partition  40      840          96.2 um2     1.08% of 8,869 um2    61.2% (60.5% without)
+Top        36      756          86.6 um2     1.70% of 5,094 um2    40.1% (39.5% without)
 =========  ======  ===========  ===========  ====================  ===================
 
 At the partition the utilization of section 7 (cells and macros over the
@@ -1103,8 +1103,8 @@ The named blocks of each level are given in the following table.
 =========  ===================  ======  ===========================================
 Level      Block                Groups  Registers
 =========  ===================  ======  ===========================================
-Top        APB bridge           3       ``u_apb``
-Top        Frame registers      2       ``u_regs`` command, run, idle, error, tile
+Top        APB bridge           4       ``u_apb``
+Top        Frame registers      4       ``u_regs`` command, run, idle, error, tile
                                         count and kernel write registers
 Top        Distributor          1       ``u_src``
 Top        Kernel command       1       ``u_kernel`` request, index, read, memory
@@ -1118,10 +1118,11 @@ Partition  Port registers       1       Registers at the partition's top level
 =========  ===================  ======  ===========================================
 
 A change of about 40 gates and 8 flip-flops in the APB bridge or the frame
-registers must find its spares within 40 um of any of their registers.
-Every register of the two blocks has at least 66 free spare gates and
-8 free spare flip-flops within 40 um, and the spare check holds each
-register to 40 and 8.
+registers must find its spares within 40 um of any of their registers. With
+two flip-flops a group, that takes four groups within reach of each
+register, so each of the two blocks has four groups of its own. Every
+register of the two blocks has at least 67 free spare gates and 8 free spare
+flip-flops within 40 um, and the spare check holds each register to 40 and 8.
 
 12.3 Holding
 ------------

@@ -200,11 +200,11 @@ set spare_search           6.0
 
 # Blocks that get groups at the center of their registers. A change of about
 # 40 gates and 8 flops must find its spares within reach of every register of
-# the APB bridge and of the frame registers, so those two take five groups
-# and are checked register by register.
+# the APB bridge and of the frame registers, so each of those two takes four
+# groups (two flops a group), and both are checked register by register.
 set spare_blocks {
-  apb_bridge       {^u_apb\.}                                                              3
-  frame_registers  {^u_regs\.(cmd_|run|idle|error_flag|tiles_|kernel_)}                    2
+  apb_bridge       {^u_apb\.}                                                              4
+  frame_registers  {^u_regs\.(cmd_|run|idle|error_flag|tiles_|kernel_)}                    4
   distributor      {^u_src\.}                                                              1
   kernel_command   {^u_kernel\.(pending|index_in|req_in|slot|read_|mem_|access_(row|word|state|is_write|done)|row_(part|valid|access)|kr_valid)} 1
   output_cordic    {^u_out\.u_cordic\.}                                                    1
