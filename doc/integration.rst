@@ -483,11 +483,13 @@ the block's sign-off.
 |                                | clock arrival over both levels. Hold repair put about 100 ps |
 |                                | of hold cells on every phase output for a 2 ps miss at FF    |
 +--------------------------------+--------------------------------------------------------------+
-| Kernel channel routing margin  | The kernel channel's busiest row uses 82% of its derated     |
-|                                | tracks, with a fifth of its M5 and M7 tracks held free. The  |
-|                                | margin is an average over a row: some changes of the spine's |
-|                                | cells ahead of the route stage left one gcell edge a track   |
-|                                | over, and the stage then stops                               |
+| Kernel channel routing margin  | The kernel channel's busiest row uses about 80% of its       |
+|                                | derated tracks, with a fifth of its M5 and M7 tracks held    |
+|                                | free. The margin is an average over a row: some changes of   |
+|                                | the spine's cells ahead of the route stages left one gcell   |
+|                                | edge a track over, and the stage then stops. The grt stage's |
+|                                | route after repair is therefore not timing-driven (run       |
+|                                | record fixes-1)                                              |
 +--------------------------------+--------------------------------------------------------------+
 | Mirrored placement             | Only R0 has been checked. A mirrored second instance needs   |
 |                                | its own bump plan and IR run                                 |
