@@ -14,13 +14,12 @@ display pipeline and is configured over APB. Its ports and registers are
 given in the Chachalaca-HGE interface, and its structure in the
 Chachalaca-HGE specification.
 
-Both levels give SIGNOFF PASS in run release-8 (commit 6a91333), the first
-with spare cells for metal-only revisions. That run missed the flat setup
-across both levels by 0.16 ps (section 13), so release 1.3 (run release-7,
-commit 4760fc7) stays the last release. The items still open are listed in
-section 13. The figures measured on the last
-sign-off run of each level stand in section 12, which is generated from that
-run's reports.
+Both levels give SIGNOFF PASS in run release-9 (commit deb3636), with
+every own step of ``make signoff`` passing, on the RTL of commit a801cd2.
+Release 1.3 (run release-7, commit 4760fc7) stays the last declared
+release. The items still open are listed in section 13. The figures
+measured on the last sign-off run of each level stand in section 12, which
+is generated from that run's reports.
 
 2 Outline and placement
 =======================
@@ -235,14 +234,14 @@ routed netlists by ``scripts/scan_chains.py``.
 =================  ============================  ========  ========  ===========
 Chains             Ports                         Clock     Flops     Inverting
 =================  ============================  ========  ========  ===========
-0 to 7             ``scan_in[7:0]``,             ``clk``   1,264     no
-                   ``scan_out[7:0]``                       each
-8 to 15            ``scan_in[15:8]``,            ``clk``   1,264     no
-                   ``scan_out[15:8]``                      each
-16 to 23           ``scan_in[23:16]``,           ``clk``   1,264     no
-                   ``scan_out[23:16]``                     each
-24 to 31           ``scan_in[31:24]``,           ``clk``   1,264     no
-                   ``scan_out[31:24]``                     each
+0 to 7             ``scan_in[7:0]``,             ``clk``   1,264 to  no
+                   ``scan_out[7:0]``                       1,265
+8 to 15            ``scan_in[15:8]``,            ``clk``   1,264 to  no
+                   ``scan_out[15:8]``                      1,265
+16 to 23           ``scan_in[23:16]``,           ``clk``   1,264 to  no
+                   ``scan_out[23:16]``                     1,265
+24 to 31           ``scan_in[31:24]``,           ``clk``   1,264 to  no
+                   ``scan_out[31:24]``                     1,265
 32                 ``scan_in[32]``,              ``clk``   2,147     yes
                    ``scan_out[32]``
 33                 ``scan_in[33]``,              ``clk``   2,147     yes
@@ -254,7 +253,7 @@ Chains             Ports                         Clock     Flops     Inverting
 =================  ============================  ========  ========  ===========
 
 Chains 8p to 8p + 7 run through partition p. The block holds
-47,018 scan flops (4 x 10,112 in the partitions and 6,570 at the top), every
+47,022 scan flops (4 x 10,113 in the partitions and 6,570 at the top), every
 functional flop included, and no chain mixes clock domains. A shift takes
 2,147 cycles, set by chains 32 to 34. An inverting chain gives at
 ``scan_out`` the complement of the bit shifted in at ``scan_in``. The spare
@@ -472,18 +471,13 @@ within 5 ps.
 13 Open items
 =============
 
-The items in the following table are open. Only the first is a target of
-the block's sign-off.
+The items in the following table are open. None is a target of the
+block's sign-off.
 
 +--------------------------------+--------------------------------------------------------------+
 | Item                           | State                                                        |
 +================================+==============================================================+
-| Flat setup on the phase        | Flat timing at SS reads -0.16 ps from ``u_out.m_axis_tdata`` |
-| outputs                        | to ``m_axis_tdata[31]``, whose budget counts from the mean   |
-|                                | clock arrival over both levels. Hold repair put about 100 ps |
-|                                | of hold cells on every phase output for a 2 ps miss at FF    |
-+--------------------------------+--------------------------------------------------------------+
-| Kernel channel routing margin  | The kernel channel's busiest row uses about 80% of its       |
+| Kernel channel routing margin  | The kernel channel's busiest row uses about 75% of its       |
 |                                | derated tracks, with a fifth of its M5 and M7 tracks held    |
 |                                | free. The margin is an average over a row: some changes of   |
 |                                | the spine's cells ahead of the route stages left one gcell   |

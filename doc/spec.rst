@@ -914,11 +914,11 @@ The measured powers are given in the following table.
 ====================================  =========  ===========
 Figure                                Power      Run
 ====================================  =========  ===========
-Partition, sign-off ``power_mw``      191.7 mW   release-8
-Partition SRAMs at Liberty            157.9 mW   release-8
-Partition cell power                  33.8 mW    release-8
-Partition load at the top             61.0 mW    release-8
-Top level, sign-off ``power_mw``      306.6 mW   release-8
+Partition, sign-off ``power_mw``      191.4 mW   release-9
+Partition SRAMs at Liberty            157.9 mW   release-9
+Partition cell power                  33.5 mW    release-9
+Partition load at the top             60.7 mW    release-9
+Top level, sign-off ``power_mw``      304.8 mW   release-9
 ====================================  =========  ===========
 
 The top's figure counts the four partitions at their load and its own

@@ -84,16 +84,16 @@ buffers at x 196 to 198 um and y 89 to 115 um to sinks in both macro rows.
 Cell density there is low (15% of the channel's area in 2 um bins), so the
 edge is crowded by wires that pass, not by the cells beside it.
 
-====================================================  =================
-Trial on the same clock tree database                 Edges over after
-                                                      repair
-====================================================  =================
-As released (timing-driven, early end of rounds)      1
-Padding for every cell in the channel, grt stage only 3
-Padding for every cell in the channel, all stages     14
-50 congestion rounds, no early end                    1
-Route after repair without timing weights             0
-====================================================  =================
+======================================================  =================
+Trial (grt stage on the mended top's clock tree         Edges over after
+database, unless said)                                  repair
+======================================================  =================
+Flow as it stood (timing-driven, early end of rounds)   1
+Padding for every cell in the channel, grt stage only   3
+Same, every stage from placement on                     14
+50 congestion rounds, no early end                      1
+Route after repair without timing weights               0
+======================================================  =================
 
 Padding the repair and clock buffers as the kernel's own cells are padded
 pushed cells out of the full channel rows and made it worse. More congestion

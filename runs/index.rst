@@ -90,6 +90,14 @@ standard-cell area without macros.
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 | release-8  | hge_top 6a91333     | signoff  | +21.6     | 0        | +7.8   | 0         | 0    | 5,090        |
 +------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| fixes-1    | hge_part fecab00    | signoff  | +23.0     | 0        | +15.6  | 0         | 0    | 8,691        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| fixes-1    | hge_top bd424b8     | final    | +41.0     | 0        | +7.0   | 0         | 0    | n/a          |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-9  | hge_part deb3636    | signoff  | +23.0     | 0        | +15.6  | 0         | 0    | 8,691        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
+| release-9  | hge_top deb3636     | signoff  | +18.4     | 0        | +7.8   | 0         | 0    | 4,893        |
++------------+---------------------+----------+-----------+----------+--------+-----------+------+--------------+
 
 
 The records are:
@@ -150,7 +158,14 @@ The records are:
   cells, SIGNOFF PASS at both levels and flat setup missed by 0.16 ps on the
   phase outputs, so not a release; the spare reports, the channel table and
   the databases' checksums.
+* `fixes-1 <fixes-1.rst>`_: the tests of the partition table write and the
+  APB grace wait before and after their mends, the grt stage's one gcell
+  edge over and its route after repair without timing weights, and the
+  partition's die set to its frozen outline.
+* `release-9 <release-9.rst>`_: make signoff on commit deb3636 with the two
+  mends, SIGNOFF PASS at both levels and all 28 own steps passed, the
+  figures against release-8 and the databases' checksums.
 
 ``signoff.csv`` holds the main figures of each level's last whole run of the
 landed flow, as the sign-off command writes them with ``--record``; they are
-those of release-8.
+those of release-9.
