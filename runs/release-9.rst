@@ -143,8 +143,15 @@ The experiment folders of run record fixes-1 built the same partition and
 top DEFs from the same inputs (equal MD5 sums), but no rebuild of commit
 deb3636 itself has been compared with these checksums.
 
-5 Not run
-=========
+5 Release runs
+==============
 
-``signoff run --release`` on this clone and build was started after the run
-and its outcome is given below where it finished before the session ended.
+``signoff run --release`` on the same clone and build gave SIGNOFF PASS at
+the partition:
+
+.. code-block:: text
+
+   SIGNOFF PASS hge_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top's release run was not made, because it would not have finished
+before the session's end, so no release is declared from this run.
